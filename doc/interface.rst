@@ -155,7 +155,7 @@ Chip ports
    * - ``clk``
      - in
      - south, southwest corner
-     - core clock, 140 MHz; 25 MHz in scan shift
+     - core clock, 140 MHz; 25 MHz in scan shift and capture
    * - ``rst_n``
      - in
      - south
@@ -264,7 +264,8 @@ host discards its own credit counts whenever it asserts either pin.
    * - ``rst_n``
      - stopped
      - reset values
-     - lists kept, both spin buffers cleared to 0
+     - lists kept but for the row of a list write that the reset meets, which
+       is undefined; both spin buffers cleared to 0
      - link reset
    * - ``host_rst_n``
      - goes on
@@ -273,8 +274,8 @@ host discards its own credit counts whenever it asserts either pin.
      - link reset
 
 A packet cut by a link reset is dropped, and so is a response not yet sent.
-A list write takes effect only once its last word has been taken, so a cut list
-write changes no row.
+A list write takes effect only once its last word has been taken, so a list
+write cut by ``host_rst_n`` changes no row.
 
 The first word sent after the link opens starts a new packet.
 
