@@ -577,6 +577,12 @@ Tile timing, in edges after the chip launches a list row at ``E1``:
 to noise and penalty terms formed from ``e + 2`` on. ``sched_seed_load``
 launched at ``e`` loads the generator at ``e + 2``.
 
+``sched_active`` must be launched high at least one edge before the first row
+of a run and held until the last row has been taken. The schedule values reach
+a spin's noise and penalty terms at E7 of its last row. The chip carries every
+tile's broadcast output to port ``k = tile_id`` of all four tiles, the sending
+tile included, so a tile writes its own spins only through ``bcast_in``.
+
 The broadcast writes of one sweep and the host's state writes never meet a
 swap. A tile with ``sched_active`` at 0 still takes broadcast writes, swaps and
 answers state reads.
