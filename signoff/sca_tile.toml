@@ -13,3 +13,28 @@ sdc = ["constraints/sca_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sca_tile_shift.sdc"]
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.1, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["list_*", "bcast_in_*", "sched_*", "tile_id*", "state_read_index*", "scan_in", "scan_en"]
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["bcast_out_*", "state_read_data*", "scan_out"]
+output_ns = [0.0, 5.0]
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the chain is stitched after the first global placement, and the RTL leaves scan_in unread and ties scan_out low"

@@ -1,0 +1,42 @@
+# outline, derived in Tile floorplan, section Outline
+set TILE_WIDTH 1056.00
+set TILE_HEIGHT 461.16
+set core_margin_x 4.80
+set core_margin_y 3.78
+set site CoreSite
+
+# tracks, on the cells' pin grid
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal4
+
+# pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_spacing_tracks 2
+set list_pin_corner_offset 12.0
+set control_pin_corner_offset 24.0
+set clock_pin_corner_offset 12.0
+
+# power grid
+set rail_width 0.44
+set strap_m4_width 1.60
+set strap_m4_pitch 100.80
+set strap_m4_offset 50.40
+set strap_m5_width 4.00
+set strap_m5_pitch 75.60
+set strap_m5_offset 18.90
+
+# scan
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_band_height 15.12
+
+# placement
+set place_density 0.55
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*}
