@@ -37,7 +37,7 @@ module noise_unit (
 
   clock_gate u_gate (
     .clk(clk),
-    .enable(seed_load | step),
+    .enable(seed_load | step | !rst_n),
     .test_enable(scan_en),
     .gated_clk(state_clk)
   );

@@ -75,7 +75,7 @@ module spin_decide (
 
   clock_gate u_decide_gate (
     .clk(clk),
-    .enable(field_valid),
+    .enable(field_valid | !rst_n),
     .test_enable(scan_en),
     .gated_clk(decide_clk)
   );

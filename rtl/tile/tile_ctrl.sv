@@ -125,7 +125,7 @@ module tile_ctrl #(
   // gate closed
   clock_gate u_frame_gate (
     .clk(clk),
-    .enable(gather_enable),
+    .enable(gather_enable | !rst_n),
     .test_enable(scan_en),
     .gated_clk(frame_clk)
   );

@@ -50,9 +50,11 @@ module tile_state (
 
       assign word_enable = write_valid[port] & (index[6:4] == 3'(word));
 
+      // gates open while reset is asserted, so that the reset also lands on
+      // clock edges from any power-up state of the synchronizer
       clock_gate u_gate (
         .clk(clk),
-        .enable(word_enable),
+        .enable(word_enable | !rst_n),
         .test_enable(scan_en),
         .gated_clk(word_clk)
       );
@@ -77,7 +79,7 @@ module tile_state (
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(swap),
+      .enable(swap | !rst_n),
       .test_enable(scan_en),
       .gated_clk(slice_clk)
     );
