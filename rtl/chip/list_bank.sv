@@ -1,0 +1,124 @@
+module list_bank #(
+  parameter int BANKS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  list_start,
+  input  logic                  list_enable,
+  input  logic [7:0]            last_row,
+
+  input  logic                  write_request,
+  input  logic [2:0]            write_bank,
+  input  logic [7:0]            write_row,
+  input  logic [63:0]           write_data,
+
+  output logic                  list_valid,
+  output logic                  list_first,
+  output logic [64*BANKS-1:0]   list_data
+);
+
+  logic             clk_control;
+  logic             control_enable;
+  logic             advance;
+  logic [7:0]       row_address;
+  logic             read_pending;
+  logic             first_pending;
+  logic             read_sampled;
+  logic             first_sampled;
+  logic [BANKS-1:0] bank_enable;
+  logic [BANKS-1:0] bank_write;
+  logic [63:0]      bank_data;
+
+  // the sequencer drains to idle before its gate closes, and is clocked through reset
+  assign control_enable = list_start || write_request || read_pending || read_sampled || list_valid || (bank_enable != '0) || !rst_n;
+
+  clock_gate u_gate_control (
+    .clk(clk),
+    .enable(control_enable),
+    .test_enable(scan_en),
+    .gated_clk(clk_control)
+  );
+
+  // row sequencer and SRAM input registers
+  assign advance = read_pending && list_enable && (row_address != last_row);
+
+  always_ff @(posedge clk_control or negedge rst_n) begin
+    if (!rst_n) begin
+      row_address <= '0;
+      read_pending <= 1'b0;
+      first_pending <= 1'b0;
+      bank_enable <= '0;
+      bank_write <= '0;
+    end else begin
+      if (list_start) begin
+        row_address <= '0;
+      end else if (advance) begin
+        row_address <= row_address + 8'd1;
+      end else if (write_request) begin
+        row_address <= write_row;
+      end
+
+      read_pending <= list_start || advance;
+      first_pending <= list_start;
+
+      for (int b = 0; b < BANKS; b++) begin
+        bank_enable[b] <= list_start || advance || (write_request && (write_bank == 3'(b)));
+        bank_write[b] <= write_request && (write_bank == 3'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_control) begin
+    if (write_request) begin
+      bank_data <= write_data;
+    end
+  end
+
+  // row tags, aligned with the capture registers
+  always_ff @(posedge clk_control or negedge rst_n) begin
+    if (!rst_n) begin
+      read_sampled <= 1'b0;
+      first_sampled <= 1'b0;
+      list_valid <= 1'b0;
+      list_first <= 1'b0;
+    end else begin
+      read_sampled <= read_pending;
+      first_sampled <= first_pending;
+      list_valid <= read_sampled && list_enable;
+      list_first <= first_sampled && list_enable;
+    end
+  end
+
+  // banks, each with its own clock gate and capture register
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic        bank_clk;
+    logic [63:0] read_data;
+    logic [63:0] captured;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(bank_enable[b] || read_sampled),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk)
+    );
+
+    list_sram u_sram (
+      .clk(bank_clk),
+      .enable(bank_enable[b]),
+      .write(bank_write[b]),
+      .read(read_pending),
+      .address(row_address),
+      .write_data(bank_data),
+      .read_data(read_data)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      captured <= read_data;
+    end
+
+    assign list_data[64*b +: 64] = captured;
+  end
+
+endmodule

@@ -1,0 +1,15 @@
+module pad_input (
+  input  wire  pad,
+  output logic core
+);
+
+  sg13g2_IOPadIn u_cell (
+    .iovdd(),
+    .iovss(),
+    .vdd(),
+    .vss(),
+    .pad(pad),
+    .p2c(core)
+  );
+
+endmodule
