@@ -1,0 +1,326 @@
+Floorplan
+=========
+
+The chip ``sca_chip`` is a square die of 3306 um with the IHP pad ring at its
+edge. The four tiles form a 2 x 2 cluster at the centre of the core, and each
+tile has a column of four list SRAMs directly outboard of it, so tiles 0 and 1
+stand over the south band of SRAMs and tiles 2 and 3 under the north band. The
+top's own cells are placed only in regions beside the SRAM pins, in the
+corridors at the column ends, at the two ends of the south band and in the
+channels between the tiles. The rest of the core outside the macros is a hard
+placement blockage, which takes only fill and decap later. The layout scripts
+are in flow/chip, with every size and margin of this chapter in
+flow/chip/settings.tcl.
+
+Outline
+-------
+
+The outline follows from the macros, from the routing that the list wires
+need, and from the area of the top's cells at the start of placement. The
+macro sizes are read from their LEF views.
+
+=======================================  ===================  ===================
+Input                                    Width (um)           Height (um)
+=======================================  ===================  ===================
+tile ``sca_tile``                        1056.00              461.16
+SRAM RM_IHPSG13_1P_256x64_c2_bm_bist     784.48               118.78
+channel between tiles, both directions   30.00                30.00
+I/O cell                                 80.00                180.00
+corner cell                              180.00               180.00
+=======================================  ===================  ===================
+
+**Columns and corridors.** A column is one SRAM wide and stands centred under
+its tile, so the corridor at each end of the column is
+(1056.00 - 784.48) / 2 = 135.76 um wide. A corridor carries half the list
+wires of the four banks (128) and the bank inputs that reach the outer pair
+(64 write data, 8 address and 5 enables), 205 wires in all. Metal2 and Metal4
+give 4.17 vertical tracks per um, and at 60 % use of the tracks these wires
+need 82.0 um, above the required 60 um. The corridor is therefore wider than
+either bound.
+
+**Bands.** A band holds four SRAMs in two facing pairs. The pin channel of a
+pair carries 64 list wires out through each end, together with the same 77
+bank inputs, 141 wires on Metal3 and Metal5 at 4.76 horizontal tracks per um,
+which need 49.4 um at 60 % use. The pairs stand back to back 10 um apart, and
+the inner SRAM keeps 10 um from its tile. The smallest band is then
+4 x 118.78 + 2 x 49.4 + 10 + 10 = 593.8 um, and the stack of two bands and the
+cluster (2 x 461.16 + 30 = 952.3 um) is 2140.0 um tall.
+
+**Band end.** Host receive, the packet engine, sweep control and the clock
+root take 102,500 um2 of cells after the scan swap, so their fence at 54 %
+is 189,800 um2. It fills the band's height beside the cluster, whose width is
+2 x 1056.00 + 30 = 2142.0 um. For a core of side S the region has
+(S - 2142.0) / 2 of width and (S - 952.3) / 2 of height, and the product
+reaches 189,800 um2 at S = 2602.2 um. This is larger than the stack, so the
+band end sets the outline, and the height left over widens the pin channels.
+
+The core side is 2602.2 um, and the die adds the pad ring on each side: 70 um
+for the seal ring, the 70 um bond pad, the 180 um I/O cell, and 30.4 um for the
+supply ring between the pads and the core. The die side is rounded up to a
+whole micron, and the core is trimmed to whole sites and rows.
+
+==============================================  ===================  ===================
+Size                                            Width (um)           Height (um)
+==============================================  ===================  ===================
+die                                             3306.00              3306.00
+core                                            2604.96              2600.64
+core origin                                     350.40               351.54
+band, south and north                           2604.96              824.16
+pin channel, between the SRAMs of a pair        784.48               164.52
+space between the pairs                                              10.00
+space between the inner SRAM and its tile                            10.00
+margin beside the cluster, west and east        231.48
+corridor at each column end                     135.76
+channel between tiles                           30.00                30.00
+==============================================  ===================  ===================
+
+The derivation is redone in the settings whenever a LEF view or a region's
+cell area changes, so a new tile outline moves the macros and regions and may
+change the die.
+
+Pad ring
+--------
+
+The pads sit in rows 140 um inside the die edge, with their bond pads outboard
+of them and sg13g2_Corner cells in the corners. Signal pads are found by the
+port that reaches their ``pad`` pin, and supply pads by their cell, each side
+taking those whose name carries the side. Each side lists its pads from west
+to east or from south to north, and spreads them evenly over the 2666 um
+between its corners. I/O fillers close the gaps, and the pads join their
+supply rails by abutment.
+
+======  ====  ==========  ====================================================================
+Side    Pads  Pitch (um)  Order
+======  ====  ==========  ====================================================================
+south   19    140         ``clk``, VDD, VSS, IOVDD, ``rst_n``, ``host_rst_n``, ``test_mode``,
+                          ``scan_en``, ``scan_in[0:3]``, IOVSS, ``scan_out[0:3]``, VSS, VDD
+west    25    106         VDD, VSS, IOVDD, ``host_in_clk``, ``host_in_valid``,
+                          ``host_in_credit``, ``host_in_data[0:15]``, IOVSS, VSS, VDD
+east    27    98          VDD, VSS, IOVDD, IOVSS, ``host_out_clk``, ``host_out_valid``,
+                          ``host_out_credit``, ``host_out_data[0:15]``, IOVDD, IOVSS, VSS, VDD
+north   6     444         VDD, VSS, IOVDD, IOVSS, VSS, VDD
+======  ====  ==========  ====================================================================
+
+The first pad of a side is centred half a pitch from the corner cell, so the
+``clk`` pad is centred 390 um from the southwest corner of the die. Each side
+has two core supply pairs, and the east side, whose 19 outputs drive board
+loads, has two I/O supply pairs against one on the other sides.
+
+Macros
+------
+
+Macros are placed at exact positions in the orientations below, with a halo of
+2 um, and the rows are cut 6 um around them. Tiles are found by their
+instance number, and an SRAM by the tile and bank that its read data reaches:
+``A_DOUT[0]`` of bank ``b`` of tile ``t`` arrives through its capture register
+at ``list_data[64 b]`` of tile ``t``. Bank 0 stands next to its tile and bank 3
+at the core edge. One tile LEF serves all four copies, and each column takes
+the mirroring of its tile, so that lane order along the tile edge follows DOUT
+order along the column. No macro is turned by 90 degrees.
+
+=====  ===========  ================  ===============  ===============  ===============  ===============
+Tile   Place        Tile origin       Bank 0           Bank 1           Bank 2           Bank 3
+=====  ===========  ================  ===============  ===============  ===============  ===============
+0      R0, SW       581.88, 1175.70   R0, 1046.92      MX, 763.62       R0, 634.84       MX, 351.54
+1      MY, SE       1667.88, 1175.70  MY, 1046.92      R180, 763.62     MY, 634.84       R180, 351.54
+2      MX, NW       581.88, 1666.86   MX, 2138.02      R0, 2421.32      MX, 2550.10      R0, 2833.40
+3      R180, NE     1667.88, 1666.86  R180, 2138.02    MY, 2421.32      R180, 2550.10    MY, 2833.40
+=====  ===========  ================  ===============  ===============  ===============  ===============
+
+Origins are the lower left corners of the placed outlines in um. The banks of
+tiles 0 and 2 stand at x = 717.64 um and those of tiles 1 and 3 at
+x = 1803.64 um, and the table gives their y. The SRAM pins lie on one long
+edge, at the bottom in R0 and MY, so in every pair the lower SRAM is MX or R180
+and the upper one R0 or MY, and both pin edges face the shared channel.
+
+The tile's LEF, drawn as tile 0, has its list pins on the bottom edge in two
+groups, one within 135.76 um of each end, so that every list pin lands over a
+corridor. Clock, broadcast and the other control pins are on the top and right
+edges, which face the channels in every copy, with ``clk`` at the corner that
+faces the cluster centre.
+
+List wires
+----------
+
+The SRAMs block Metal1 to Metal4. Metal5 and TopMetal2 run horizontally, along
+the SRAM's long side, so only TopMetal1 could take a list wire across an SRAM.
+TopMetal1 has a 3.28 um pitch, 239 tracks over 784.48 um, and the grid's
+TopMetal1 straps leave about 180 of them, against the 258 list wires of the
+pair behind the SRAM (256 data wires with ``list_valid`` and ``list_first``).
+No list wire therefore crosses an SRAM. The capture registers of a pair send
+the low half of each word (lanes 0 and 1 of the bank) to one column end and
+the high half to the other, each half runs along the corridor, and it reaches
+the tile's list pins at that end of the tile's outer edge. The longest such
+path, from the far end of the outer channel to the tile's inner list pins, is
+about 1.3 mm, within the 1.5 mm budgeted for the capture-to-tile cycle in
+*Timing*.
+
+Placement regions
+-----------------
+
+The top's cells are placed in the regions below and nowhere else. Region
+boxes are rounded to whole rows and sites. Fences hold their own cells only.
+The open regions take every cell that belongs to no fence: the broadcast
+network, the logic shared between the band end and the banks, and the
+buffers and repeaters that placement adds on the long wires.
+
+======================  ======  ==========================  ==============================================
+Region                  Kind    Size (um)                   Cells
+======================  ======  ==========================  ==============================================
+band_west               fence   230.40 x 824.04             host_rx, packet_engine, sweep_ctrl, clock_root
+band_east               fence   56.16 x 824.04              host_tx
+pin channel, inner      fence   784.32 x 34.02, 4 of them   capture registers of banks 0 and 1, SRAM
+                                                            input registers of the tile, tie cells
+pin channel, outer      fence   784.32 x 18.90, 4 of them   capture registers of banks 2 and 3, tie cells
+trunk_end               fence   17.76 x 60.48               clock gates on the trunk
+corridor lanes          open    10.08 x 812.70, 8 of them   repeaters of list wires and bank inputs
+channel lanes           open    1062.24 x 15.12, 2 of them  broadcast network, schedule and state read
+                                17.76 x 446.04, 2 of them   buffers
+======================  ======  ==========================  ==============================================
+
+Membership follows the data flow. A pin channel takes the loads of its two
+SRAMs' read data and the drivers of their inputs, and the band ends take the
+registers of their units by instance name. Synthesis names only registers by
+their unit, so the logic between registers joins a fence when every fenced
+cell that it touches lies in that one fence. This is repeated until no cell
+joins, leaving out nets of more than 24 pins. Synthesis shares one tie cell of
+each kind over the whole die, so every macro first gets its own tie cells,
+which then join its pin channel. The gates on the trunk are found as the
+clock gates that the root gate ``run`` drives. Repair buffers that land
+inside a fence join it before legalisation.
+
+Each fence is sized for its cells at 54 % utilization at the start of
+placement (102,500 um2 in band_west, 25,000 in band_east, 13,800 and 8,500 in
+an inner and an outer pin channel, 620 in trunk_end). The open regions are
+lanes along the routes of the long wires, a 10.08 um lane in the middle of
+each corridor over the height of its band, and lanes as wide as the rows
+between the tiles' halos along both tile channels. They hold few cells at the
+start and fill with the repeaters of the placement repairs, so the regions as
+a whole are held to 54 % after placement. The pin channels leave 164.52 um
+between their SRAMs, of which the fences take 34.02 and 18.90 um in the
+middle. The rest is for the channel's wiring and for the hold delay cells
+that the clock tree step adds at the SRAM inputs, into which the fences may
+grow.
+
+Scan chains
+-----------
+
+The top's scan flops are stitched after global placement. They are taken
+region by region in one sweep round the die centre, starting at the west band
+end and going east along the south band, north and back west along the north
+band, in a serpentine of 15.12 um bands inside each region. The sequence is
+cut into four equal shares, which go to tiles 0, 1, 3 and 2 in that order, so
+each share lies near its tile. Chain ``k`` runs from ``scan_in[k]`` through
+the host-domain flops of its share, one lockup latch (sg13g2_dllrq_1, its
+enable on the last host flop's clock and its reset tied high), the core
+flops of the share and tile ``k``, to ``scan_out[k]``. A chain therefore ends
+inside a tile, never on a host-domain flop or a synchronizer.
+
+Clock structure
+---------------
+
+``clk`` enters at the southwest pad of the south edge. The root gate ``run``
+of clock_root sits next to the pad in the west band end, so that a closed
+``run`` stops the whole trunk. From the gate the trunk runs north on
+TopMetal1 for about 1300 um to the level of the channel between the tile rows,
+and east on TopMetal2 along that channel for about 1250 um to the cluster
+centre. Both
+legs are routed with a non-default rule of twice the width and twice the
+spacing, and are repeated about every 400 um. At the trunk's end, in
+trunk_end, stand the per-bank gates and the list sequencer gates of the four
+banks, and from there the tree fans out to the four tiles' clock pins at the
+centre corners and to each bank's SRAM and capture registers. The ungated
+branch before ``run`` serves the packet engine, the registers and the core
+sides of the host FIFOs in the band end.
+
+Insertion is counted flat from the ``clk`` pad to every flop and SRAM clock
+pin, tiles included.
+
+===========================================================  ==============
+Segment, slow corner                                         Budget (ns)
+===========================================================  ==============
+``clk`` pad, sg13g2_IOPadIn                                  0.9
+root gate ``run``                                            0.3
+trunk, 2.6 mm with repeaters                                 1.4
+bank gate and bank tree to the SRAM and capture clocks       1.6
+tile tree, clock pin to flops, inside the tile               1.8
+===========================================================  ==============
+
+A tile's flops then arrive at 4.4 ns and the SRAMs at 4.2 ns, within the
+5.9 ns limit, and the tree is balanced to a skew of at most 0.8 ns with the
+SRAM clock pins no later than their capture registers. The tree itself is built
+at the clock tree step, which takes the trunk's buffers as placed and builds
+the branches below them.
+
+Power grid
+----------
+
+Core power enters from the eight VDD and eight VSS pads into a ring on
+TopMetal1 and TopMetal2, 10 um wide per net with 5 um between the nets,
+4 um outside the core. A mesh of 6 um straps every 80 um on TopMetal1
+(vertical) and TopMetal2 (horizontal) spans the core and joins the ring. The
+standard cell rails on Metal1 join the TopMetal1 straps through via stacks.
+Over each tile the TopMetal1 straps cross the tile's Metal5 straps and join
+them through TopVia1. Over each SRAM a macro grid of 2 um Metal5 straps every
+20 um crosses the SRAM's upright Metal4 supply pins (VDD!, VDDARRAY! and VSS!)
+and joins the TopMetal1 straps above. The I/O supplies IOVDD and IOVSS run in
+the pad ring only.
+
+The current estimate at 140 MHz and 1.2 V is 163 mW for the SRAMs, all
+sixteen reading every cycle at 72.6 uW/MHz each by the datasheet, and an
+estimate of 160 mW for the four tiles and 30 mW for the top's cells until
+their power runs, 290 mA in all, or 37 mA a VDD pad. The limits are the DC current densities of the technology
+LEF.
+
+======================  =========  ====================  ==============  ===================
+Grid element            Width      Limit                 Capacity        Largest current
+======================  =========  ====================  ==============  ===================
+ring, TopMetal1         10 um      15 mA/um              150 mA          37 mA
+ring, TopMetal2         10 um      16 mA/um              160 mA          37 mA
+strap, TopMetal1        6 um       15 mA/um              90 mA           under 10 mA
+strap, TopMetal2        6 um       16 mA/um              96 mA           under 10 mA
+strap over an SRAM      2 um       2 mA/um (Metal5)      4 mA            under 1 mA
+Via4 to an SRAM pin     one cut    0.4 mA                0.4 mA          under 0.1 mA
+TopVia1 to a tile       one cut    1.4 mA                1.4 mA          under 0.1 mA
+======================  =========  ====================  ==============  ===================
+
+The static drop limit of 3 % per rail is shared as 2.0 % (24 mV) at the top
+and 1.0 % inside a tile. The mesh has 0.28 ohm per square on TopMetal1 and
+0.19 on TopMetal2 for each net, 0.11 in parallel, and a plate of that sheet
+resistance fed on its edges drops 0.074 x 0.11 x 0.29 A = 2.4 mV at its
+centre. Between two pads the ring adds at most about 9 mV, so the top's drop
+is expected near 12 mV. Sign-off measures it from the pads.
+
+Checks
+------
+
+A script holds each placed level to this floorplan and to the scan plan, and
+fails on any of the items below. It reads the placed DEF with the flow's
+settings.
+
+=================  ===================================================================================
+Item               Rule
+=================  ===================================================================================
+utilization        top's cells over its regions 54 %, a tile's cells over its core 52 %, each within
+                   3 points below and 5 above; no region over 80 %
+keep-outs          no top cell outside the regions or on a macro; no tile cell outside its core
+orientation        tiles and SRAMs in the places and orientations of the table above, never turned
+                   by 90 degrees, and the two SRAMs of every pair with their pin edges facing
+macro grid         every macro on the 5 nm grid, inside the core, overlapping no other
+channels           30 um at most between tiles, at least 60 um for each corridor
+pin sides          host input pads on the west, host output pads on the east, the rest on the south
+                   with ``clk`` westmost; tile list pins on the outer edge within the corridors, all
+                   other tile pins on the edges that face the channels
+routing layers     tile signals on Metal1 to Metal4, tile supply on Metal5, top signals up to
+                   TopMetal2
+scan chains        one chain through every scan flop of a tile; four chains at the chip, each
+                   from ``scan_in[k]`` to ``scan_out[k]`` through exactly one tile
+=================  ===================================================================================
+
+The tolerance on utilization covers two effects. Region boxes are rounded to
+whole rows and sites, which moves a fence's start figure by up to 3 points
+either way, and the repair buffers that join the fences and fill the open
+lanes raise the whole by about 3 points (57.3 % on the first placement). The
+ceiling of 80 % for one region leaves the legaliser room, since the pin
+channels take the buffers behind their tie cells and reached 75 % on the
+first placement.

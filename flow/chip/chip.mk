@@ -1,0 +1,87 @@
+CHIP_DIR := $(BUILD)/sca_chip
+CHIP_RTL := $(call design_files,designs/sca_chip.json)
+CHIP_SDC := constraints/sca_chip_func.sdc
+CHIP_NETLIST := $(CHIP_DIR)/synth/sca_chip.v
+CHIP_STAGES := $(CHIP_DIR)/synth/stages
+CHIP_REPORTS := $(CHIP_DIR)/reports
+CHIP_LOGS := $(CHIP_DIR)/logs
+CHIP_COMMON := flow/chip/settings.tcl $(PNR_HOOKS)
+CHIP_PICTURE := $(CHIP_DIR)/sca_chip.png
+IO_LIB_SLOW := $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+OPENROAD := openroad -no_init -no_splash -exit
+CHIP_ENV = env TILE_LEF=$(abspath $(TILE_LEF)) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) CHIP_SDC=$(abspath $(CHIP_SDC))
+
+CHIP_TARGETS := synth-chip chip-floorplan chip-macros chip-regions chip-pdn chip-place \
+  chip-picture check-floorplan check-floorplan-chip check-floorplan-tile check-floorplan-bad ci-chip
+.PHONY: $(CHIP_TARGETS)
+$(CHIP_TARGETS): THREADS = 4
+
+# The tile is a black box here: its LEF places it and its Liberty, once the
+# tile flow writes one, times the paths into it.
+synth-chip:
+	@$(STAGE) synth-chip $(CHIP_LOGS)/synth.log "$(CHIP_NETLIST)" \
+	  "$(CHIP_RTL) $(CHIP_SDC) tools/synth.tcl" \
+	  $(SYNTH) -top sca_chip -rtl "$(CHIP_RTL)" -blackbox sca_tile \
+	  -lib "$(LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIB_SLOW)" -lef "$(TECH_LEF) $(CELL_LEF)" -rc $(RC_TCL) \
+	  -sdc $(CHIP_SDC) -sdc_dir $(SDC_HELPERS) -dont_use "$(SYNTH_DONT_USE)" \
+	  -out $(CHIP_NETLIST) -stages $(CHIP_STAGES) -reports $(CHIP_REPORTS)/synth
+	@sed -n 's/^cells /synth-chip: cells /p; s/^area /synth-chip: area /p; s/^worst slack /synth-chip: worst slack /p' \
+	  $(CHIP_REPORTS)/synth/results.txt
+
+chip-floorplan: synth-chip tile-abstract
+	@$(STAGE) chip-floorplan $(CHIP_LOGS)/floorplan.log "$(CHIP_DIR)/floorplan/sca_chip.odb" \
+	  "$(CHIP_NETLIST) $(CHIP_SDC) $(TILE_LEF) flow/chip/floorplan.tcl flow/chip/scan.tcl $(CHIP_COMMON)" \
+	  $(CHIP_ENV) $(PNR) flow/chip/floorplan.tcl
+
+chip-macros: chip-floorplan
+	@$(STAGE) chip-macros $(CHIP_LOGS)/macros.log "$(CHIP_DIR)/macros/sca_chip.odb" \
+	  "$(CHIP_DIR)/floorplan/sca_chip.odb flow/chip/macros.tcl $(CHIP_COMMON)" \
+	  $(CHIP_ENV) $(PNR) flow/chip/macros.tcl
+
+chip-regions: chip-macros
+	@$(STAGE) chip-regions $(CHIP_LOGS)/regions.log "$(CHIP_DIR)/regions/sca_chip.odb" \
+	  "$(CHIP_DIR)/macros/sca_chip.odb flow/chip/regions.tcl $(CHIP_COMMON)" \
+	  $(CHIP_ENV) $(PNR) flow/chip/regions.tcl
+	@grep '^fence\|^placement blockages' $(CHIP_LOGS)/regions.log
+
+chip-pdn: chip-regions
+	@$(STAGE) chip-pdn $(CHIP_LOGS)/pdn.log "$(CHIP_DIR)/pdn/sca_chip.odb" \
+	  "$(CHIP_DIR)/regions/sca_chip.odb flow/chip/pdn.tcl $(CHIP_COMMON)" \
+	  $(CHIP_ENV) $(PNR) flow/chip/pdn.tcl
+
+chip-place: chip-pdn
+	@$(STAGE) chip-place $(CHIP_LOGS)/place.log \
+	  "$(CHIP_DIR)/place/sca_chip.odb $(CHIP_DIR)/place/sca_chip.def $(CHIP_DIR)/place/sca_chip.v" \
+	  "$(CHIP_DIR)/pdn/sca_chip.odb $(CHIP_SDC) flow/chip/place.tcl flow/chip/scan.tcl $(CHIP_COMMON)" \
+	  $(CHIP_ENV) $(PNR) flow/chip/place.tcl
+	@grep -E '^(worst slack|tns|Design area|Total )|GRT-9011' $(CHIP_LOGS)/place.log || true
+
+# save_image writes nothing in the offscreen GUI, so the picture is drawn
+# without it
+chip-picture: chip-place
+	$(CHIP_ENV) PICTURE_FILE=$(abspath $(CHIP_PICTURE)) $(filter-out -gui,$(PICTURE)) flow/chip/picture.tcl
+	@echo "chip-picture: $(CHIP_PICTURE)"
+
+check-floorplan-chip: chip-place
+	$(CHIP_ENV) CHECK_LEVEL=chip CHECK_DEF=$(CHIP_DIR)/place/sca_chip.def $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-tile: tile-place
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE_PLACE).def $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-tile check-floorplan-chip
+
+# The bad case turns an SRAM and widens a tile channel; the check must fail
+# on exactly those two counts.
+check-floorplan-bad: chip-place
+	@if $(CHIP_ENV) CHECK_LEVEL=chip CHECK_DEF=$(CHIP_DIR)/place/sca_chip.def \
+	  CHECK_EDIT=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CHIP_LOGS)/check_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
+	@grep -q '^check orientation  *FAIL' $(CHIP_LOGS)/check_bad.log
+	@grep -q '^check tile-channels  *FAIL' $(CHIP_LOGS)/check_bad.log
+	@echo "check-floorplan-bad: failed as it must"
+
+ci-chip: chip-place check-floorplan check-floorplan-bad
+	@if $(PNR_UNMATCHED) $(CHIP_LOGS)/place.log; then \
+	  echo "ci-chip: a constraint names nothing"; exit 1; fi
+	@echo "ci-chip: passed"

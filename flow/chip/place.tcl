@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+if {[file exists $tile_lib]} {
+  read_liberty $tile_lib
+}
+read_db $build/pdn/$design.odb
+read_sdc $sdc
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# cells that repair puts inside a fence belong to it, or legalisation
+# would carry them out to the nearest open region
+proc adopt_into_fences {} {
+  set count 0
+  foreach region [$::block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$::block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr count
+        }
+      }
+    }
+  }
+  puts "cells taken into fences: $count"
+}
+
+# global placement, then the scan chains by location
+global_placement -timing_driven -density $place_density -random_seed $place_seed -skip_io
+source [file join [file dirname [info script]] scan.tcl]
+stitch_chains
+global_connect
+
+# repair and legalisation
+estimate_parasitics -placement
+repair_design
+adopt_into_fences
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+adopt_into_fences
+detailed_placement
+check_placement -verbose
+
+# figures at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+
+file mkdir $build/place
+write_db $build/place/$design.odb
+write_def $build/place/$design.def
+write_verilog $build/place/$design.v
+
+# congestion of a trial global route, for the record only
+global_route -allow_congestion -verbose -congestion_report_file $build/place/congestion.rpt

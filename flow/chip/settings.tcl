@@ -1,0 +1,253 @@
+set design sca_chip
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set build [file join $root build sca_chip]
+set threads 4
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc lef_size {file macro} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp "MACRO $macro\\M.*?SIZE\\s+(\[0-9.\]+)\\s+BY\\s+(\[0-9.\]+)\\s*;" $text -> width height]} {
+    error "no SIZE for $macro in $file"
+  }
+  return [list $width $height]
+}
+
+# kit
+set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set io_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
+set bondpad_master bondpad_70x70
+set bondpad_lef [file join $::env(FLOW_HOME) platforms ihp-sg13g2 lef $bondpad_master.lef]
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set rc_script [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+
+# design inputs
+set tile_master sca_tile
+set tile_lef [setting TILE_LEF [file join $root build sca_tile views sca_tile.lef]]
+set tile_lib [setting TILE_LIB [file join $root build sca_tile views sca_tile_slow.lib]]
+set netlist [setting CHIP_NETLIST [file join $build synth sca_chip.v]]
+set sdc [setting CHIP_SDC [file join $root constraints sca_chip_func.sdc]]
+
+# scan twins, swapped in at the floorplan
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+set scan_flop_masters sg13g2_sdf*
+set lockup_master sg13g2_dllrq_1
+set host_clock_pattern {*host_clock_mux*}
+set scan_band 15.12
+
+# floorplan: pad ring
+set seal_space 70.0
+set bondpad_size 70.0
+set io_offset [expr {$seal_space + $bondpad_size}]
+set io_length 180.0
+set io_width 80.0
+set ring_space 30.4
+set site_width 0.48
+set row_height 3.78
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# pad order along each side, from the west or the south end. A supply kind
+# stands for one supply pad, any other entry is a port pattern.
+set pad_side(south) {clk VDD VSS IOVDD rst_n host_rst_n test_mode scan_en scan_in* IOVSS scan_out* VSS VDD}
+set pad_side(west) {VDD VSS IOVDD host_in_clk host_in_valid host_in_credit host_in_data* IOVSS VSS VDD}
+set pad_side(east) {VDD VSS IOVDD IOVSS host_out_clk host_out_valid host_out_credit host_out_data* IOVDD IOVSS VSS VDD}
+set pad_side(north) {VDD VSS IOVDD IOVSS VSS VDD}
+array set supply_master {
+  VDD sg13g2_IOPadVdd
+  VSS sg13g2_IOPadVss
+  IOVDD sg13g2_IOPadIOVdd
+  IOVSS sg13g2_IOPadIOVss
+}
+set corner_master sg13g2_Corner
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# macros
+lassign [lef_size $sram_lef $sram_master] sram_width sram_height
+lassign [lef_size $tile_lef $tile_master] tile_width tile_height
+set tile_channel 30.0
+set tile_gap 10.0
+set pair_gap 10.0
+set pin_channel_wires 141
+set corridor_wires 205
+set routing_share 0.6
+set corridor_min 60.0
+set corridor_strip 10.08
+set tile_orient {R0 MY MX R180}
+# bank 0 stands next to its tile and bank 3 at the core edge. In a south
+# column the even banks face their pin channel with the pin edge down.
+array set bank_orient {
+  0 {R0 MX R0 MX}
+  1 {MY R180 MY R180}
+  2 {MX R0 MX R0}
+  3 {R180 MY R180 MY}
+}
+set macro_halo 2.0
+set row_halo 6.0
+
+# fences: cell area in um2 at the start of placement
+set top_utilization 0.54
+set region_cells(pin_channel_inner) 13800
+set region_cells(pin_channel_outer) 8500
+set region_cells(band_west) 102500
+set region_cells(band_east) 25000
+set region_cells(trunk_end) 620
+set region_members(band_west) {u_host_rx* u_packet_engine* u_sweep_ctrl* u_clock_root*}
+set region_members(band_east) {u_host_tx*}
+set grow_rounds 6
+set grow_fanout 24
+set root_gate_pattern {u_clock_root*run*}
+set clock_gate_masters {sg13g2_slgcp_*}
+
+# outline
+set vertical_tracks [expr {2.0 / $track_pitch_x}]
+set horizontal_tracks [expr {2.0 / $track_pitch_y}]
+set corridor [expr {($tile_width - $sram_width) / 2.0}]
+set corridor_need [expr {max($corridor_min, $corridor_wires / ($vertical_tracks * $routing_share))}]
+if {$corridor < $corridor_need} {
+  error "tile is $tile_width um wide, too narrow for two $corridor_need um corridors beside a column"
+}
+set pin_strip(inner) [expr {$region_cells(pin_channel_inner) / ($top_utilization * $sram_width)}]
+set pin_strip(outer) [expr {$region_cells(pin_channel_outer) / ($top_utilization * $sram_width)}]
+set pin_channel_min [expr {max($pin_channel_wires / ($horizontal_tracks * $routing_share), $pin_strip(inner))}]
+set band_min [expr {4 * $sram_height + 2 * $pin_channel_min + $pair_gap + $tile_gap}]
+set cluster_width [expr {2 * $tile_width + $tile_channel}]
+set cluster_height [expr {2 * $tile_height + $tile_channel}]
+set core_for_stack [expr {2 * $band_min + $cluster_height}]
+
+# the west band end fills the band beside the cluster:
+# (side - cluster_width) / 2 * (side - cluster_height) / 2 = band_end_area
+set band_end_area [expr {$region_cells(band_west) / $top_utilization}]
+set a $cluster_width
+set b $cluster_height
+set core_for_band_end [expr {($a + $b + sqrt(($a - $b) ** 2 + 16 * $band_end_area)) / 2.0}]
+set core_side [expr {max($core_for_stack, $core_for_band_end)}]
+
+set core_offset_x [expr {ceil(($io_offset + $io_length + $ring_space) / $site_width) * $site_width}]
+set core_offset_y [expr {ceil(($io_offset + $io_length + $ring_space) / $row_height) * $row_height}]
+set die_side [expr {ceil($core_side + 2 * max($core_offset_x, $core_offset_y))}]
+set core_width [expr {floor(($die_side - 2 * $core_offset_x) / $site_width) * $site_width}]
+set core_height [expr {floor(($die_side - 2 * $core_offset_y) / $row_height) * $row_height}]
+set core_llx $core_offset_x
+set core_lly $core_offset_y
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+
+proc grid_snap {value} {
+  return [expr {round($value / 0.005) * 0.005}]
+}
+
+proc core_box {x1 y1 x2 y2} {
+  global core_llx core_lly
+  return [list [grid_snap [expr {$core_llx + $x1}]] [grid_snap [expr {$core_lly + $y1}]] \
+    [grid_snap [expr {$core_llx + $x2}]] [grid_snap [expr {$core_lly + $y2}]]]
+}
+
+# region boxes take whole rows and sites, rounded to the nearest so that
+# neighbouring boxes meet without overlap
+proc row_box {x1 y1 x2 y2} {
+  global site_width row_height
+  return [core_box [expr {round($x1 / $site_width) * $site_width}] [expr {round($y1 / $row_height) * $row_height}] \
+    [expr {round($x2 / $site_width) * $site_width}] [expr {round($y2 / $row_height) * $row_height}]]
+}
+
+# macro origins, core-relative while derived
+set band [expr {($core_height - $cluster_height) / 2.0}]
+set pin_channel [expr {($band - 4 * $sram_height - $pair_gap - $tile_gap) / 2.0}]
+set cluster_x [expr {($core_width - $cluster_width) / 2.0}]
+foreach tile {0 1 2 3} {
+  set east [expr {$tile % 2}]
+  set north [expr {$tile / 2}]
+  set x [expr {$cluster_x + $east * ($tile_width + $tile_channel)}]
+  set y [expr {$band + $north * ($tile_height + $tile_channel)}]
+  set tile_origin($tile) [lrange [core_box $x $y $x $y] 0 1]
+  set column_x($tile) [expr {$x + $corridor}]
+  foreach bank {0 1 2 3} {
+    set depth [expr {$tile_gap + ($bank + 1) * $sram_height + (($bank + 1) / 2) * $pin_channel + ($bank / 2) * $pair_gap}]
+    set y [expr {$north ? $core_height - $band + $depth - $sram_height : $band - $depth}]
+    set sram_y($tile,$bank) $y
+    set sram_origin($tile,$bank) [lrange [core_box $column_x($tile) $y $column_x($tile) $y] 0 1]
+    set sram_orient($tile,$bank) [lindex $bank_orient($tile) $bank]
+  }
+}
+
+# regions, in die coordinates
+foreach tile {0 1 2 3} {
+  set x $column_x($tile)
+  foreach pair {inner outer} first {0 2} {
+    set low [expr {min($sram_y($tile,$first), $sram_y($tile,[expr {$first + 1}])) + $sram_height}]
+    set middle [expr {$low + $pin_channel / 2.0}]
+    set region(pin_channel_${tile}_$pair) [row_box $x [expr {$middle - $pin_strip($pair) / 2.0}] \
+      [expr {$x + $sram_width}] [expr {$middle + $pin_strip($pair) / 2.0}]]
+  }
+  set low [expr {$tile / 2 ? $core_height - $band : 0}]
+  foreach end {west east} centre [list [expr {$x - $corridor / 2.0}] [expr {$x + $sram_width + $corridor / 2.0}]] {
+    set region(corridor_${tile}_$end) [row_box [expr {$centre - $corridor_strip / 2.0}] $low \
+      [expr {$centre + $corridor_strip / 2.0}] [expr {$low + $band - $tile_gap}]]
+  }
+}
+
+set west_width [expr {$band_end_area / $band}]
+set east_width [expr {$region_cells(band_east) / ($top_utilization * $band)}]
+if {$west_width > $cluster_x} {
+  error "west band end needs $west_width um beside the cluster, $cluster_x um are left"
+}
+set region(band_west) [row_box 0 0 $west_width $band]
+set region(band_east) [row_box [expr {$core_width - $east_width}] 0 $core_width $band]
+
+# the tile channels hold lanes as wide as the rows between the tiles'
+# halos, over the whole cluster; where they cross is the end of the clock
+# trunk, which takes the per-bank clock gates
+set centre_x [expr {$cluster_x + $tile_width + $tile_channel / 2.0}]
+set centre_y [expr {$band + $tile_height + $tile_channel / 2.0}]
+set half [expr {$tile_channel / 2.0 - $row_halo}]
+set trunk_half [expr {$region_cells(trunk_end) / ($top_utilization * 2 * $half) / 2.0}]
+set region(trunk_end) [row_box [expr {$centre_x - $half}] [expr {$centre_y - $trunk_half}] \
+  [expr {$centre_x + $half}] [expr {$centre_y + $trunk_half}]]
+set region(channel_west) [row_box $cluster_x [expr {$centre_y - $half}] \
+  [expr {$centre_x - $half}] [expr {$centre_y + $half}]]
+set region(channel_east) [row_box [expr {$centre_x + $half}] [expr {$centre_y - $half}] \
+  [expr {$cluster_x + $cluster_width}] [expr {$centre_y + $half}]]
+set region(channel_south) [row_box [expr {$centre_x - $half}] $band \
+  [expr {$centre_x + $half}] [expr {$centre_y - $trunk_half}]]
+set region(channel_north) [row_box [expr {$centre_x - $half}] [expr {$centre_y + $trunk_half}] \
+  [expr {$centre_x + $half}] [expr {$band + $cluster_height}]]
+
+# pdn
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 4.0
+set strap_width 6.0
+set strap_pitch 80.0
+set strap_offset 20.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 6.0
+
+# place
+set dont_use_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
+  sg13g2_sighold *lgcp* sg13g2_dllr*}
+set place_density 0.62
+set place_seed 3
+set signal_layers Metal2-TopMetal2
+set clock_layers Metal4-TopMetal2
