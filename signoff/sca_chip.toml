@@ -6,6 +6,18 @@ synth = "build/sca_chip/synth/sca_chip.v"
 def = "build/sca_chip/final/sca_chip.def"
 gds = "build/sca_chip/final/sca_chip.gds"
 
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sca_chip_func.sdc"]
@@ -13,6 +25,49 @@ sdc = ["constraints/sca_chip_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sca_chip_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/sca_chip_capture.sdc"]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 40.0
+
+[[timing.port]]
+name = ["clk", "host_in_clk", "rst_n", "host_rst_n", "test_mode", "scan_en", "host_in_*"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 1.0]
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["host_in_data*", "host_in_valid", "host_in_credit"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["host_out_data*", "host_out_valid", "host_out_credit"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 5.0]
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["test_mode ? rst_in_n : stage2"]
+reason = "test_mode is 1 only in scan, where the scan shift simulation drives it; the functional bench holds it at 0"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
