@@ -107,14 +107,16 @@ steps:
    inc = 1 if penalty_scale != 0 and inc == 0
    P   = min(P + inc, 0xFFFFF)
 
-The stepped values apply from the next sweep on. ``temperature_now`` and
-``penalty_now`` read the integer parts.
+The stepped values apply from the next sweep on. The schedule does not step
+after a run's last sweep, so ``temperature_now`` and ``penalty_now`` (the
+integer parts) keep the last sweep's values after a run.
 
 Runs
 ----
 
 A start packet is refused, and ``start_error`` is set, when every
-``list_rows`` register is zero or ``sweep_count`` is zero. Otherwise it starts
+``list_rows`` register is zero or ``sweep_count`` is zero. A refused start
+changes nothing else. Otherwise it starts
 a run. A start latches every run parameter (``sweep_count``,
 ``sweeps_per_step``, the schedule values and scales, ``seed`` and the four
 ``list_rows``), so register writes during a run take effect at the next start.
@@ -131,6 +133,10 @@ read of sweep 0 (``S0 - 2``) and falls at ``SN``, so ``run_cycles`` is
 ``N * (R + 8) + 2``.
 The throughput figure is ``sweep_cycles = run_cycles / N`` (integer division);
 it is 264 for ``R = 256`` and ``N >= 3``.
+
+A run counts as begun for the packets that follow its start packet, while
+``running`` rises a few cycles later (at ``S0 - 2``), so a status read sent
+right after a start may still show ``running`` at 0.
 
 A stop packet ends the run at the end of a sweep. The decision to go on is made
 once per sweep, at the cycle that issues the next sweep's first read, two
@@ -361,7 +367,9 @@ During a run:
    * - state read
      - answered by ``0xE000`` (busy, no data)
 
-Outside a run, packets take effect in arrival order. A state read straight
+Outside a run, packets take effect in arrival order. A state write moves one
+spin per core cycle into the tiles, and the packet after it waits until the
+last spin is written, so credits pace the host during a state write. A state read straight
 after a state write returns the written state. A state read after a run returns
 the run's final state.
 
