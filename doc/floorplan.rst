@@ -161,46 +161,67 @@ Placement regions
 The top's cells are placed in the regions below and nowhere else. Region
 boxes are rounded to whole rows and sites. Fences hold their own cells only.
 The open regions take every cell that belongs to no fence: the broadcast
-network, the logic shared between the band end and the banks, and the
-buffers and repeaters that placement adds on the long wires.
+network, the logic shared between the band ends, the banks and the tiles,
+and the buffers and repeaters that placement adds on the long wires.
 
-======================  ======  ==========================  ==============================================
-Region                  Kind    Size (um)                   Cells
-======================  ======  ==========================  ==============================================
-band_west               fence   230.40 x 824.04             host_rx, packet_engine, sweep_ctrl, clock_root
-band_east               fence   56.16 x 824.04              host_tx
-pin channel, inner      fence   784.32 x 34.02, 4 of them   capture registers of banks 0 and 1, SRAM
-                                                            input registers of the tile, tie cells
-pin channel, outer      fence   784.32 x 18.90, 4 of them   capture registers of banks 2 and 3, tie cells
-trunk_end               fence   17.76 x 60.48               clock gates on the trunk
-corridor lanes          open    10.08 x 812.70, 8 of them   repeaters of list wires and bank inputs
-channel lanes           open    1062.24 x 15.12, 2 of them  broadcast network, schedule and state read
-                                17.76 x 446.04, 2 of them   buffers
-======================  ======  ==========================  ==============================================
+======================  ======  ===========================  ==============================================
+Region                  Kind    Size (um)                    Cells
+======================  ======  ===========================  ==============================================
+band_west               fence   230.40 x 824.04              host_rx, packet_engine, sweep_ctrl, clock_root
+band_east               fence   56.16 x 824.04               host_tx and its reset synchronizer
+pin channel, inner      fence   784.32 x 41.58, 4 of them    capture registers, clock gates and tie cells
+                                                             of banks 0 and 1, the tile's list sequencer
+                                                             with its clock gate and reset synchronizer
+pin channel, outer      fence   784.32 x 22.68, 4 of them    capture registers, clock gates and tie cells
+                                                             of banks 2 and 3
+trunk_end               fence   17.76 x 15.12                reset synchronizer of the tiles
+corridor lanes          open    15.12 x 812.70, 8 of them    repeaters of list wires and bank inputs
+margin lanes            open    15.36 x 1776.60 west,        repeaters from the band ends to the tiles,
+                                10.08 x 1776.60 east         the north banks and the host pads
+channel lanes           open    1062.24 x 15.12, 2 of them   broadcast network, schedule and state read
+                                17.76 x 468.72, 2 of them    buffers
+======================  ======  ===========================  ==============================================
 
 Membership follows the data flow. A pin channel takes the loads of its two
-SRAMs' read data and the drivers of their inputs, and the band ends take the
-registers of their units by instance name. Synthesis names only registers by
-their unit, so the logic between registers joins a fence when every fenced
-cell that it touches lies in that one fence. This is repeated until no cell
-joins, leaving out nets of more than 24 pins. Synthesis shares one tie cell of
-each kind over the whole die, so every macro first gets its own tie cells,
-which then join its pin channel. The gates on the trunk are found as the
-clock gates that the root gate ``run`` drives. Repair buffers that land
-inside a fence join it before legalisation.
+SRAMs' read data and the clock gates and tie cells of those SRAMs. The
+registers that drive the inputs of all four SRAMs of a tile form its list
+sequencer and stand together in the inner channel, with the sequencer's
+clock gate and the bank's reset synchronizer, which are found by name. The
+band ends take the registers of their units by instance name.
+
+Synthesis names only registers by their unit, so the logic between registers
+is given to the fences afterwards. Every unfenced cell collects the fences
+that it reaches through other unfenced cells, forward through its loads and
+back through its drivers, leaving out nets of more than 24 pins. It joins the
+one fence that its loads reach, since logic belongs beside the register that
+takes its result, or else the one fence that its drivers reach. Logic whose
+loads lie in two fences or in a tile stays open, and placement puts it
+between them. Synthesis shares one tie cell of each kind over the whole die,
+so every macro first gets its own tie cells, which then join its pin
+channel. Repair buffers that land inside a fence other than trunk_end join it
+before legalisation.
 
 Each fence is sized for its cells at 54 % utilization at the start of
-placement (102,500 um2 in band_west, 25,000 in band_east, 13,800 and 8,500 in
-an inner and an outer pin channel, 620 in trunk_end). The open regions are
-lanes along the routes of the long wires, a 10.08 um lane in the middle of
-each corridor over the height of its band, and lanes as wide as the rows
-between the tiles' halos along both tile channels. They hold few cells at the
-start and fill with the repeaters of the placement repairs, so the regions as
-a whole are held to 54 % after placement. The pin channels leave 164.52 um
-between their SRAMs, of which the fences take 34.02 and 18.90 um in the
-middle. The rest is for the channel's wiring and for the hold delay cells
-that the clock tree step adds at the SRAM inputs, into which the fences may
-grow.
+placement (102,500 um2 in band_west, 25,000 in band_east, 17,100 in an inner
+pin channel, 130 in trunk_end). The band_west figure also sets the outline
+and is kept, although the band end now starts with 106,900 um2, 56 % of its
+box. An outer pin channel starts with 8,300 um2 and is sized for 9,500, since
+the repeaters of the bank inputs that cross from the sequencer in the inner
+channel land in it.
+
+The open regions are lanes along the routes of the long wires: a 15.12 um
+lane in the middle of each corridor over the height of its band, a lane in
+each margin beside the cluster from the top of the band end to the north
+edge of the core, and lanes as wide as the rows between the tiles' halos
+along both tile channels. The margin lanes carry the wires from the band
+ends to the tile cluster, the north banks and the host pads, which line the
+west and east edges over the whole core. The lanes hold few cells at the
+start and fill with the repeaters of the placement repairs, so the regions
+as a whole are held to 54 % after placement. The pin channels leave
+164.52 um between their SRAMs, of which the fences take 41.58 and 22.68 um in
+the middle. The rest is for the channel's wiring and for the hold delay
+cells that the clock tree step adds at the SRAM inputs, into which the fences
+may grow.
 
 Scan chains
 -----------
@@ -226,12 +247,13 @@ TopMetal1 for about 1300 um to the level of the channel between the tile rows,
 and east on TopMetal2 along that channel for about 1250 um to the cluster
 centre. Both
 legs are routed with a non-default rule of twice the width and twice the
-spacing, and are repeated about every 400 um. At the trunk's end, in
-trunk_end, stand the per-bank gates and the list sequencer gates of the four
-banks, and from there the tree fans out to the four tiles' clock pins at the
-centre corners and to each bank's SRAM and capture registers. The ungated
-branch before ``run`` serves the packet engine, the registers and the core
-sides of the host FIFOs in the band end.
+spacing, and are repeated about every 400 um. From the trunk's end the tree
+fans out to the four tiles' clock pins at the centre corners and to the pin
+channels, where the per-bank gates and the list sequencer gate of each bank
+stand beside the registers that drive their enables. Below the gates the
+tree reaches each bank's SRAM and capture registers. The ungated branch
+before ``run`` serves the packet engine, the registers and the core sides of
+the host FIFOs in the band ends.
 
 Insertion is counted flat from the ``clk`` pad to every flop and SRAM clock
 pin, tiles included.
@@ -320,7 +342,7 @@ scan chains        one chain through every scan flop of a tile; four chains at t
 The tolerance on utilization covers two effects. Region boxes are rounded to
 whole rows and sites, which moves a fence's start figure by up to 3 points
 either way, and the repair buffers that join the fences and fill the open
-lanes raise the whole by about 3 points (57.3 % on the first placement). The
+lanes raise the whole (53.9 % on the placement of runs/chip_place_1.rst). The
 ceiling of 80 % for one region leaves the legaliser room, since the pin
-channels take the buffers behind their tie cells and reached 75 % on the
-first placement.
+channels take the buffers behind their tie cells and the repeaters of the
+wires that pass through them, and reached 79 % on that placement.

@@ -217,7 +217,7 @@ die to the tile cluster (*Floorplan*). The root gate ``run`` sits next to the
 pad at the start of the trunk, and an ungated branch before it serves the
 packet engine, the registers and the core sides of the host FIFOs. ``run`` is
 open during a run and while a list write, a state write or a state read is in
-progress. Per-bank gates at the end of the trunk open for a bank's reads and
+progress. Per-bank gates beside each bank's SRAMs open for a bank's reads and
 writes. Each tile's clock runs whenever ``run`` is open, and the tile gates its
 list pipeline (by ``sched_active``), the write groups of *next* and the
 *current* buffer inside. Every clock gate is an sg13g2_slgcp_1 behind the
@@ -234,6 +234,17 @@ of each is given in *Interface*, section Resets.
 ``rst_n`` is asserted asynchronously over the whole core domain and released
 through ``reset_sync`` on ``clk``. It also enters the host domain's reset
 synchronizer, so the host side of the link resets at the same time.
+
+The core domain spans the die, so its reset is released by seven copies of
+``reset_sync``, each placed beside the flops that it serves and each taking
+``rst_n`` from its pin: one in clock_root for the band end, one for the core
+side of host_tx at the east end of the band, one beside each list bank, and
+one at the cluster centre for the tiles and bcast_net. The copies beside the
+banks and the tiles run on the trunk clock, which therefore stays on for one
+edge after the release in clock_root. Two copies may release one edge apart,
+because the first stage of each can resolve either way. No unit acts on
+another in the first edges after a reset, since the link opens only after
+the two-flop crossing of its flag, and nothing else starts without it.
 
 ``host_rst_n`` asserts the link reset of the host domain asynchronously
 (host_rx, host_tx, the host sides of both FIFOs and both credit counts), and is

@@ -182,3 +182,23 @@ The tile's layout scripts read the func file. They lift the case analysis on
 buffers its net and the shift paths stay in view. Test patterns change
 ``scan_en`` only at the 40 ns test clock, so most of a functional cycle is
 left to it.
+
+Once the clock tree is built, the scripts drop the port delays and read the
+file again, so that every budget counts from the registers' mean arrival with
+the tree in place. Repair from then on runs at the slow and fast corners in
+one session. The final report reads the func file as it stands, with
+parasitics extracted from the routed tile.
+
+The forwarded clock ``host_out_clk`` leaves through the same output pad into
+the same 10 pF as its data, so with propagated clocks its latency at the pin
+holds that pad's delay (about 4.9 ns rising at the slow corner) and the host
+outputs keep more than 5 ns of setup margin. Ideal clocks see neither pad,
+which would show every host output 0.3 ns or more short. Until the clock
+tree is built, the chip's placement script therefore gives ``host_out_clk``
+the rising delay of its own pad as latency. The committed SDC is left as it
+stands, and sign-off times the forwarded clock from the propagated tree.
+
+The output pad falls about 0.9 ns faster than it rises into the board load,
+so a falling data bit can reach its pin before the rising forwarded clock.
+Hold at the host outputs is therefore settled after the tree is built, by
+delay in front of the data pads, which their setup margin allows.

@@ -2,6 +2,8 @@ CHIP_DIR := $(BUILD)/sca_chip
 CHIP_RTL := $(call design_files,designs/sca_chip.json)
 CHIP_SDC := constraints/sca_chip_func.sdc
 CHIP_NETLIST := $(CHIP_DIR)/synth/sca_chip.v
+CHIP_TILE_BOX := $(CHIP_DIR)/synth/sca_tile_box.v
+CHIP_SYNTH_RTL = $(filter-out rtl/tile/%,$(CHIP_RTL)) $(CHIP_TILE_BOX)
 CHIP_STAGES := $(CHIP_DIR)/synth/stages
 CHIP_REPORTS := $(CHIP_DIR)/reports
 CHIP_LOGS := $(CHIP_DIR)/logs
@@ -17,11 +19,15 @@ CHIP_TARGETS := synth-chip chip-floorplan chip-macros chip-regions chip-pdn chip
 $(CHIP_TARGETS): THREADS = 4
 
 # The tile is a black box here: its LEF places it and its Liberty, once the
-# tile flow writes one, times the paths into it.
-synth-chip:
+# tile flow writes one, times the paths into it. Synthesis reads a box made
+# from the LEF's pins in place of the tile's RTL, since a box declared by the
+# RTL is written with the RTL's parameters, which the layout tools refuse.
+synth-chip: tile-abstract
+	@mkdir -p $(dir $(CHIP_TILE_BOX))
+	@python3 scripts/lef_box.py $(TILE_LEF) sca_tile $(CHIP_TILE_BOX)
 	@$(STAGE) synth-chip $(CHIP_LOGS)/synth.log "$(CHIP_NETLIST)" \
-	  "$(CHIP_RTL) $(CHIP_SDC) tools/synth.tcl" \
-	  $(SYNTH) -top sca_chip -rtl "$(CHIP_RTL)" -blackbox sca_tile \
+	  "$(CHIP_SYNTH_RTL) $(CHIP_SDC) tools/synth.tcl" \
+	  $(SYNTH) -top sca_chip -rtl "$(CHIP_SYNTH_RTL)" -blackbox sca_tile \
 	  -lib "$(LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIB_SLOW)" -lef "$(TECH_LEF) $(CELL_LEF)" -rc $(RC_TCL) \
 	  -sdc $(CHIP_SDC) -sdc_dir $(SDC_HELPERS) -dont_use "$(SYNTH_DONT_USE)" \
 	  -out $(CHIP_NETLIST) -stages $(CHIP_STAGES) -reports $(CHIP_REPORTS)/synth

@@ -14,13 +14,28 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] scan.tcl]
+
+# The forwarded clock leaves through an output pad into the board load, as its
+# data do. Ideal clocks see neither pad, so until the tree is built
+# host_out_clk takes its own pad's rising delay as latency, and the host
+# outputs are judged as with propagated clocks.
+set forward_pad [[pad_of_port $block host_out_clk] getName]
+set forward_arc [get_timing_edges -from [get_pins $forward_pad/c2p] -to [get_pins $forward_pad/pad]]
+estimate_parasitics -placement
+set_clock_latency [get_property $forward_arc delay_max_rise] [get_clocks host_out_clk]
 
 # cells that repair puts inside a fence belong to it, or legalisation
-# would carry them out to the nearest open region
+# would carry them out to the nearest open region; trunk_end holds the
+# tiles' reset synchronizer alone, and the channel lanes beside it take the
+# repeaters that pass
 proc adopt_into_fences {} {
   set count 0
   foreach region [$::block getRegions] {
     set group [lindex [$region getGroups] 0]
+    if {[$group getName] eq "trunk_end"} {
+      continue
+    }
     foreach box [$region getBoundaries] {
       foreach inst [$::block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
@@ -38,8 +53,7 @@ proc adopt_into_fences {} {
 }
 
 # global placement, then the scan chains by location
-global_placement -timing_driven -density $place_density -random_seed $place_seed -skip_io
-source [file join [file dirname [info script]] scan.tcl]
+global_placement -density $place_density -random_seed $place_seed
 stitch_chains
 global_connect
 

@@ -61,36 +61,14 @@ foreach inst [$block getInsts] {
 global_connect
 puts "ties: $ties tie cells added, one per macro and kind"
 
-proc is_clock_gate {inst} {
-  foreach pattern $::clock_gate_masters {
-    if {[string match $pattern [[$inst getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# the per-bank clock gates hang on the root gate's output
-set trunk_gates {}
+# the trunk's end holds the reset synchronizer of the tiles
+set trunk_members {}
 foreach inst [$block getInsts] {
-  if {[string match $root_gate_pattern [$inst getName]] && [is_clock_gate $inst]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set trunk [$iterm getNet]
-      }
-    }
+  if {[string match $region_members(trunk_end) [$inst getName]]} {
+    lappend trunk_members $inst
   }
 }
-if {![info exists trunk]} {
-  error "no root clock gate matches $root_gate_pattern"
-}
-foreach iterm [$trunk getITerms] {
-  set inst [$iterm getInst]
-  if {[is_clock_gate $inst] && ![string match $root_gate_pattern [$inst getName]]} {
-    lappend trunk_gates $inst
-  }
-}
-fence trunk_end $trunk_gates
+fence trunk_end $trunk_members
 
 # band ends by unit
 foreach name {band_west band_east} {
@@ -106,8 +84,10 @@ foreach name {band_west band_east} {
   fence $name $members
 }
 
-# pin channels take the capture registers on the read data, and the
-# registers and tie cells that drive the SRAM inputs
+# Pin channels take the capture registers on the read data, and the clock
+# gates and tie cells of their own two SRAMs. The registers that drive the
+# inputs of all four SRAMs, the bank's sequencer, stand together in the inner
+# channel, so that its logic has one home.
 proc sram_at {tile bank} {
   lassign $::sram_origin($tile,$bank) x y
   set x [expr {round($x * $::dbu)}]
@@ -126,18 +106,33 @@ proc sram_at {tile bank} {
 foreach tile {0 1 2 3} {
   foreach pair {inner outer} first {0 2} {
     set members {}
-    foreach bank [list $first [expr {$first + 1}]] {
+    foreach pattern $region_members(pin_channel_$pair) {
+      set pattern [string map [list %d $tile] $pattern]
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+          lappend members $inst
+        }
+      }
+    }
+    foreach bank {0 1 2 3} {
+      set own [expr {$bank / 2 == $first / 2}]
       foreach iterm [[sram_at $tile $bank] getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
           continue
         }
         foreach other [$net getITerms] {
           set inst [$other getInst]
-          if {[is_clock_gate $inst]} {
-            continue
+          if {[$iterm isOutputSignal]} {
+            set take [expr {$own && [$other isInputSignal]}]
+          } elseif {![$other isOutputSignal]} {
+            set take 0
+          } elseif {[[$iterm getMTerm] getName] eq "A_CLK" || [string match *tie* [[$inst getMaster] getName]]} {
+            set take $own
+          } else {
+            set take [expr {$pair eq "inner"}]
           }
-          if {[$iterm isOutputSignal] ? [$other isInputSignal] : [$other isOutputSignal]} {
+          if {$take} {
             lappend members $inst
           }
         }
@@ -147,42 +142,91 @@ foreach tile {0 1 2 3} {
   }
 }
 
-# synthesis names only the registers by their unit, so the logic between
-# them joins the fence whose registers alone it touches, round by round
-proc fence_of_neighbours {inst} {
-  set found {}
+# Synthesis names only the registers by their unit, so the logic between
+# them is given to the fences afterwards. Every unfenced cell collects the
+# fences that it reaches through unfenced cells, on through its loads and
+# back through its drivers. It joins the one fence that its loads reach, as
+# logic stands beside the register that takes its result, or else the one
+# fence that its drivers reach. Logic whose loads lie in two fences or in a
+# tile stays open, so that placement puts it between them.
+proc anchor_of {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return [$inst getName]
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getName] ne "trunk_end"} {
+    return [$group getName]
+  }
+  return {}
+}
+
+set loose {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getGroup] eq "NULL" && [$master getType] eq "CORE" && ![string match *tie* [$master getName]]} {
+    lappend loose $inst
+    set reach(up,$inst) {}
+    set reach(down,$inst) {}
+    set next(up,$inst) {}
+    set next(down,$inst) {}
+  }
+}
+
+foreach inst $loose {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::grow_fanout} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $grow_fanout} {
       continue
     }
+    set way [expr {[$iterm isOutputSignal] ? "down" : "up"}]
     foreach other [$net getITerms] {
-      set group [[$other getInst] getGroup]
-      if {$group ne "NULL" && [$group getName] ne "trunk_end"} {
-        lappend found [$group getName]
+      set cell [$other getInst]
+      if {$cell eq $inst || ($way eq "down" ? [$other isOutputSignal] : ![$other isOutputSignal])} {
+        continue
+      }
+      if {[info exists reach(up,$cell)]} {
+        lappend next($way,$inst) $cell
+      } else {
+        lappend reach($way,$inst) {*}[anchor_of $cell]
       }
     }
   }
-  return [lsort -unique $found]
 }
 
-for {set round 1} {$round <= $grow_rounds} {incr round} {
-  set joined {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$inst getGroup] ne "NULL" || [$master getType] ne "CORE" || [string match *tie* [$master getName]]} {
-      continue
-    }
-    set fences [fence_of_neighbours $inst]
-    if {[llength $fences] == 1} {
-      lappend joined $inst [lindex $fences 0]
+foreach way {up down} {
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $loose {
+      set found $reach($way,$inst)
+      foreach cell $next($way,$inst) {
+        lappend found {*}$reach($way,$cell)
+      }
+      set found [lsort -unique $found]
+      if {$found ne $reach($way,$inst)} {
+        set reach($way,$inst) $found
+        set changed 1
+      }
     }
   }
-  foreach {inst name} $joined {
-    [$block findGroup $name] addInst $inst
-  }
-  puts "round $round: [expr {[llength $joined] / 2}] cells joined their fence"
 }
+
+set joined 0
+set open 0
+foreach inst $loose {
+  set fences $reach(down,$inst)
+  if {![llength $fences]} {
+    set fences $reach(up,$inst)
+  }
+  set group [expr {[llength $fences] == 1 ? [$block findGroup [lindex $fences 0]] : "NULL"}]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+    incr joined
+  } else {
+    incr open
+  }
+}
+puts "grown: $joined cells joined their fence, $open stay open"
 
 foreach group [$block getGroups] {
   set area 0.0

@@ -92,7 +92,9 @@ set pin_channel_wires 141
 set corridor_wires 205
 set routing_share 0.6
 set corridor_min 60.0
-set corridor_strip 10.08
+set corridor_strip 15.12
+set margin_strip(west) 15.12
+set margin_strip(east) 10.08
 set tile_orient {R0 MY MX R180}
 # bank 0 stands next to its tile and bank 3 at the core edge. In a south
 # column the even banks face their pin channel with the pin edge down.
@@ -107,17 +109,22 @@ set row_halo 6.0
 
 # fences: cell area in um2 at the start of placement
 set top_utilization 0.54
-set region_cells(pin_channel_inner) 13800
-set region_cells(pin_channel_outer) 8500
+# the outer channels also take the repeaters of the bank inputs that cross
+# from the sequencer in the inner channel, so they are sized above their
+# 8,300 um2 at the start
+set region_cells(pin_channel_inner) 17100
+set region_cells(pin_channel_outer) 9500
 set region_cells(band_west) 102500
 set region_cells(band_east) 25000
-set region_cells(trunk_end) 620
+set region_cells(trunk_end) 130
 set region_members(band_west) {u_host_rx* u_packet_engine* u_sweep_ctrl* u_clock_root*}
-set region_members(band_east) {u_host_tx*}
-set grow_rounds 6
+set region_members(band_east) {u_host_tx* u_reset_east*}
+# reset synchronizers and the sequencer's clock gate beside their loads; %d
+# is the tile
+set region_members(trunk_end) {u_reset_cluster*}
+set region_members(pin_channel_inner) {u_reset_bank%d* u_bank%d.u_gate_control*}
+set region_members(pin_channel_outer) {}
 set grow_fanout 24
-set root_gate_pattern {u_clock_root*run*}
-set clock_gate_masters {sg13g2_slgcp_*}
 
 # outline
 set vertical_tracks [expr {2.0 / $track_pitch_x}]
@@ -215,9 +222,16 @@ if {$west_width > $cluster_x} {
 set region(band_west) [row_box 0 0 $west_width $band]
 set region(band_east) [row_box [expr {$core_width - $east_width}] 0 $core_width $band]
 
+# margins beside the cluster take the repeaters of the wires that leave the
+# band ends northwards: to the tiles, the north banks and the host pads, which
+# line the west and east edges over the whole core
+set region(margin_west) [row_box [expr {$cluster_x - $row_halo - $margin_strip(west)}] $band \
+  [expr {$cluster_x - $row_halo}] $core_height]
+set region(margin_east) [row_box [expr {$core_width - $margin_strip(east)}] $band $core_width $core_height]
+
 # the tile channels hold lanes as wide as the rows between the tiles'
 # halos, over the whole cluster; where they cross is the end of the clock
-# trunk, which takes the per-bank clock gates
+# trunk, which takes the tiles' reset synchronizer
 set centre_x [expr {$cluster_x + $tile_width + $tile_channel / 2.0}]
 set centre_y [expr {$band + $tile_height + $tile_channel / 2.0}]
 set half [expr {$tile_channel / 2.0 - $row_halo}]

@@ -18,6 +18,7 @@ module clock_root (
   logic       host_reset_in_n;
   logic       link_release;
   logic [1:0] run_tail;
+  logic       reset_tail_n;
   logic       run_enable;
 
   // host clock, replaced by clk for scan shift
@@ -80,9 +81,19 @@ module clock_root (
     end
   end
 
-  // the trunk also runs through a core reset, so that every flop behind it takes
-  // its reset value in a simulation that starts from zeros or random values
-  assign run_enable = run_active || (run_tail != '0) || trunk_request || !rst_core_n;
+  // The trunk also runs through a core reset, so that every flop behind it
+  // takes its reset value in a simulation that starts from zeros or random
+  // values. It runs one edge past the release here, since the synchronizers
+  // beside the banks and the tiles may release one edge later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_tail_n <= 1'b0;
+    end else begin
+      reset_tail_n <= rst_core_n;
+    end
+  end
+
+  assign run_enable = run_active || (run_tail != '0) || trunk_request || !reset_tail_n;
 
   clock_gate u_gate_run (
     .clk(clk),

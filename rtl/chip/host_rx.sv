@@ -7,7 +7,7 @@ module host_rx (
   input  logic [15:0] host_in_data,
   input  logic        host_in_valid,
   input  logic        host_in_credit,
-  output logic        host_out_credit,
+  output logic        credit_return,
   output logic        credit_received,
 
   input  logic        clk,
@@ -23,7 +23,6 @@ module host_rx (
   logic        word_write;
   logic [4:0]  fifo_space;
   logic [4:0]  unused_credits;
-  logic        credit_give;
   logic        fifo_empty;
   logic [15:0] fifo_data;
   logic        fifo_read;
@@ -66,15 +65,14 @@ module host_rx (
   );
 
   // receive credits
-  assign credit_give = host_link_open && (unused_credits < fifo_space);
+  // the credit leaves through a register in host_tx, beside its east pad
+  assign credit_return = host_link_open && (unused_credits < fifo_space);
 
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       unused_credits <= '0;
-      host_out_credit <= 1'b0;
     end else begin
-      unused_credits <= unused_credits + 5'(credit_give) - 5'(word_write);
-      host_out_credit <= credit_give;
+      unused_credits <= unused_credits + 5'(credit_return) - 5'(word_write);
     end
   end
 

@@ -9,10 +9,11 @@ module list_bank #(
   input  logic                  list_enable,
   input  logic [7:0]            last_row,
 
+  input  logic                  load_row,
+  input  logic                  load_entry,
+  input  logic [15:0]           load_word,
   input  logic                  write_request,
   input  logic [2:0]            write_bank,
-  input  logic [7:0]            write_row,
-  input  logic [63:0]           write_data,
 
   output logic                  list_valid,
   output logic                  list_first,
@@ -23,6 +24,10 @@ module list_bank #(
   logic             control_enable;
   logic             advance;
   logic [7:0]       row_address;
+  logic [7:0]       row_limit;
+  logic             write_pending;
+  logic [2:0]       pending_bank;
+  logic [7:0]       pending_row;
   logic             read_pending;
   logic             first_pending;
   logic             read_sampled;
@@ -32,7 +37,7 @@ module list_bank #(
   logic [63:0]      bank_data;
 
   // the sequencer drains to idle before its gate closes, and is clocked through reset
-  assign control_enable = list_start || write_request || read_pending || read_sampled || list_valid || (bank_enable != '0) || !rst_n;
+  assign control_enable = list_start || load_row || load_entry || write_request || write_pending || read_pending || read_sampled || list_valid || (bank_enable != '0) || !rst_n;
 
   clock_gate u_gate_control (
     .clk(clk),
@@ -41,8 +46,37 @@ module list_bank #(
     .gated_clk(clk_control)
   );
 
+  // list writes arrive word by word from the far end of the band: the row
+  // word, then the entries, shifted in from the top, and the request with the
+  // last entry. A write reaches its SRAM one edge after its request.
+  always_ff @(posedge clk_control or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_request;
+    end
+  end
+
+  always_ff @(posedge clk_control) begin
+    if (load_row) begin
+      pending_row <= load_word[7:0];
+    end
+
+    if (load_entry) begin
+      bank_data <= {load_word, bank_data[63:16]};
+    end
+
+    if (write_request) begin
+      pending_bank <= write_bank;
+    end
+
+    if (list_start) begin
+      row_limit <= last_row;
+    end
+  end
+
   // row sequencer and SRAM input registers
-  assign advance = read_pending && list_enable && (row_address != last_row);
+  assign advance = read_pending && list_enable && (row_address != row_limit);
 
   always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,23 +90,17 @@ module list_bank #(
         row_address <= '0;
       end else if (advance) begin
         row_address <= row_address + 8'd1;
-      end else if (write_request) begin
-        row_address <= write_row;
+      end else if (write_pending) begin
+        row_address <= pending_row;
       end
 
       read_pending <= list_start || advance;
       first_pending <= list_start;
 
       for (int b = 0; b < BANKS; b++) begin
-        bank_enable[b] <= list_start || advance || (write_request && (write_bank == 3'(b)));
-        bank_write[b] <= write_request && (write_bank == 3'(b));
+        bank_enable[b] <= list_start || advance || (write_pending && (pending_bank == 3'(b)));
+        bank_write[b] <= write_pending && (pending_bank == 3'(b));
       end
-    end
-  end
-
-  always_ff @(posedge clk_control) begin
-    if (write_request) begin
-      bank_data <= write_data;
     end
   end
 

@@ -36,8 +36,9 @@ module packet_engine #(
 
   output logic [3:0]      list_write,
   output logic [2:0]      list_write_bank,
-  output logic [7:0]      list_write_row,
-  output logic [63:0]     list_write_data,
+  output logic [3:0]      list_load_row,
+  output logic [3:0]      list_load_entry,
+  output logic [15:0]     list_load_word,
 
   output logic            state_write_valid,
   output logic [1:0]      state_write_tile,
@@ -84,7 +85,10 @@ module packet_engine #(
   logic            clk_config;
   logic [15:0]     register_value;
   logic [15:0]     reply_code;
+  logic [4:0]      tx_space_seen;
+  logic            push_issued;
   logic            push_late;
+  logic            push_later;
   logic [2:0]      pushes_pending;
   logic            room;
   logic            reply_push;
@@ -126,8 +130,10 @@ module packet_engine #(
   assign list_word = rx_take && ((frame == FRAME_LIST_ROW) || (frame == FRAME_LIST_ENTRY));
 
   // transmit room, counting pushes the space figure has not seen yet
-  assign pushes_pending = 3'(tx_push) + 3'(push_late) + 3'(read_tag[0]) + 3'(read_tag[1]) + 3'(read_tag[2]);
-  assign room = tx_space > {2'b00, pushes_pending};
+  // tx_space is registered again here, since the FIFO's write side stands at
+  // the east end of the band; a push then reaches the figure after three edges
+  assign pushes_pending = 3'(push_issued) + 3'(push_late) + 3'(push_later) + 3'(read_tag[0]) + 3'(read_tag[1]) + 3'(read_tag[2]);
+  assign room = tx_space_seen > {2'b00, pushes_pending};
   assign reply_push = room && ((frame == FRAME_REPLY_CODE) || (frame == FRAME_REPLY_VALUE));
   assign read_issue = room && (frame == FRAME_STATE_READ) && !read_word[5];
 
@@ -317,13 +323,18 @@ module packet_engine #(
     endcase
   end
 
-  // list writes take effect on their last entry word
+  // list writes travel to the banks of their tile word by word, and the
+  // banks assemble the row; a write takes effect on its last entry word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_write <= '0;
+      list_load_row <= '0;
+      list_load_entry <= '0;
     end else begin
       for (int t = 0; t < 4; t++) begin
         list_write[t] <= list_last_word && !write_reject && (list_write_bank < 3'(BANKS)) && (list_tile == 2'(t));
+        list_load_row[t] <= rx_take && (frame == FRAME_LIST_ROW) && !write_reject && (list_tile == 2'(t));
+        list_load_entry[t] <= rx_take && (frame == FRAME_LIST_ENTRY) && !write_reject && (list_tile == 2'(t));
       end
     end
   end
@@ -337,12 +348,8 @@ module packet_engine #(
   );
 
   always_ff @(posedge clk_load) begin
-    if (rx_take && (frame == FRAME_LIST_ROW)) begin
-      list_write_row <= rx_data[7:0];
-    end
-
-    if (rx_take && (frame == FRAME_LIST_ENTRY)) begin
-      list_write_data <= {rx_data, list_write_data[63:16]};
+    if (list_word) begin
+      list_load_word <= rx_data;
     end
   end
 
@@ -416,16 +423,27 @@ module packet_engine #(
     endcase
   end
 
+  // tx_push runs to the FIFO at the east end alone, and push_issued, its
+  // copy, to the room count here
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_push <= 1'b0;
+      push_issued <= 1'b0;
       push_late <= 1'b0;
+      push_later <= 1'b0;
+      tx_space_seen <= '0;
     end else if (!link_open) begin
       tx_push <= 1'b0;
+      push_issued <= 1'b0;
       push_late <= 1'b0;
+      push_later <= 1'b0;
+      tx_space_seen <= '0;
     end else begin
       tx_push <= reply_push || read_tag[2];
-      push_late <= tx_push;
+      push_issued <= reply_push || read_tag[2];
+      push_late <= push_issued;
+      push_later <= push_late;
+      tx_space_seen <= tx_space;
     end
   end
 
@@ -441,7 +459,7 @@ module packet_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trunk_hold <= '0;
-    end else if (spin_load || spin_busy || read_issue || (list_last_word && !write_reject)) begin
+    end else if (spin_load || spin_busy || read_issue || (list_word && !write_reject)) begin
       trunk_hold <= 2'd3;
     end else if (trunk_hold != '0) begin
       trunk_hold <= trunk_hold - 2'd1;

@@ -4,20 +4,10 @@ module pad_core_supply #(
 
   if (GROUND) begin : g_vss
     (* keep *)
-    sg13g2_IOPadVss u_cell (
-      .iovdd(),
-      .iovss(),
-      .vdd(),
-      .vss()
-    );
+    sg13g2_IOPadVss u_cell ();
   end else begin : g_vdd
     (* keep *)
-    sg13g2_IOPadVdd u_cell (
-      .iovdd(),
-      .iovss(),
-      .vdd(),
-      .vss()
-    );
+    sg13g2_IOPadVdd u_cell ();
   end
 
 endmodule

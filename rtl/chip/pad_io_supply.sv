@@ -4,20 +4,10 @@ module pad_io_supply #(
 
   if (GROUND) begin : g_iovss
     (* keep *)
-    sg13g2_IOPadIOVss u_cell (
-      .iovdd(),
-      .iovss(),
-      .vdd(),
-      .vss()
-    );
+    sg13g2_IOPadIOVss u_cell ();
   end else begin : g_iovdd
     (* keep *)
-    sg13g2_IOPadIOVdd u_cell (
-      .iovdd(),
-      .iovss(),
-      .vdd(),
-      .vss()
-    );
+    sg13g2_IOPadIOVdd u_cell ();
   end
 
 endmodule

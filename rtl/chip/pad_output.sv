@@ -7,19 +7,11 @@ module pad_output #(
 
   if (DRIVE_MA == 30) begin : g_strong
     sg13g2_IOPadOut30mA u_cell (
-      .iovdd(),
-      .iovss(),
-      .vdd(),
-      .vss(),
       .pad(pad),
       .c2p(core)
     );
   end else begin : g_normal
     sg13g2_IOPadOut16mA u_cell (
-      .iovdd(),
-      .iovss(),
-      .vdd(),
-      .vss(),
       .pad(pad),
       .c2p(core)
     );

@@ -37,11 +37,15 @@ module sca_chip #(
   logic                      clk_run;
   logic                      host_clk;
   logic                      rst_core_n;
+  logic                      rst_east_n;
+  logic [3:0]                rst_bank_n;
+  logic                      rst_cluster_n;
   logic                      rst_host_n;
   logic                      link_open;
   logic                      host_link_open;
 
   logic                      credit_received;
+  logic                      credit_return;
   logic                      rx_valid;
   logic [15:0]               rx_data;
   logic                      rx_take;
@@ -71,10 +75,11 @@ module sca_chip #(
 
   logic [3:0]                list_write;
   logic [2:0]                list_write_bank;
-  logic [7:0]                list_write_row;
-  logic [63:0]               list_write_data;
+  logic [3:0]                list_load_row;
+  logic [3:0]                list_load_entry;
+  logic [15:0]               list_load_word;
   logic [3:0]                list_start;
-  logic                      list_enable;
+  logic [3:0]                list_enable;
   logic [3:0][7:0]           list_last_row;
   logic [3:0]                list_valid;
   logic [3:0]                list_first;
@@ -149,6 +154,53 @@ module sca_chip #(
     .host_link_open(host_link_open)
   );
 
+  // core reset, released again where its loads stand
+  // Each far group of core flops has a synchronizer of its own beside it,
+  // taking rst_n from its pin, so that no released reset has to cross the
+  // die within a cycle. A group may leave reset one edge after another, and
+  // the link opens only several edges later.
+  reset_sync u_reset_east (
+    .clk(core_clk),
+    .rst_in_n(core_rst_n),
+    .test_mode(core_test_mode),
+    .rst_out_n(rst_east_n)
+  );
+
+  reset_sync u_reset_bank0 (
+    .clk(clk_run),
+    .rst_in_n(core_rst_n),
+    .test_mode(core_test_mode),
+    .rst_out_n(rst_bank_n[0])
+  );
+
+  reset_sync u_reset_bank1 (
+    .clk(clk_run),
+    .rst_in_n(core_rst_n),
+    .test_mode(core_test_mode),
+    .rst_out_n(rst_bank_n[1])
+  );
+
+  reset_sync u_reset_bank2 (
+    .clk(clk_run),
+    .rst_in_n(core_rst_n),
+    .test_mode(core_test_mode),
+    .rst_out_n(rst_bank_n[2])
+  );
+
+  reset_sync u_reset_bank3 (
+    .clk(clk_run),
+    .rst_in_n(core_rst_n),
+    .test_mode(core_test_mode),
+    .rst_out_n(rst_bank_n[3])
+  );
+
+  reset_sync u_reset_cluster (
+    .clk(clk_run),
+    .rst_in_n(core_rst_n),
+    .test_mode(core_test_mode),
+    .rst_out_n(rst_cluster_n)
+  );
+
   host_rx u_host_rx (
     .scan_en(core_scan_en),
     .host_clk(host_clk),
@@ -157,7 +209,7 @@ module sca_chip #(
     .host_in_data(core_host_in_data),
     .host_in_valid(core_host_in_valid),
     .host_in_credit(core_host_in_credit),
-    .host_out_credit(core_host_out_credit),
+    .credit_return(credit_return),
     .credit_received(credit_received),
     .clk(core_clk),
     .rst_n(rst_core_n),
@@ -170,7 +222,7 @@ module sca_chip #(
   host_tx u_host_tx (
     .scan_en(core_scan_en),
     .clk(core_clk),
-    .rst_n(rst_core_n),
+    .rst_n(rst_east_n),
     .link_open(link_open),
     .tx_push(tx_push),
     .tx_data(tx_data),
@@ -179,8 +231,10 @@ module sca_chip #(
     .host_rst_n(rst_host_n),
     .host_link_open(host_link_open),
     .credit_received(credit_received),
+    .credit_return(credit_return),
     .host_out_data(core_host_out_data),
-    .host_out_valid(core_host_out_valid)
+    .host_out_valid(core_host_out_valid),
+    .host_out_credit(core_host_out_credit)
   );
 
   packet_engine #(
@@ -216,8 +270,9 @@ module sca_chip #(
     .list_rows(list_rows),
     .list_write(list_write),
     .list_write_bank(list_write_bank),
-    .list_write_row(list_write_row),
-    .list_write_data(list_write_data),
+    .list_load_row(list_load_row),
+    .list_load_entry(list_load_entry),
+    .list_load_word(list_load_word),
     .state_write_valid(state_write_valid),
     .state_write_tile(state_write_tile),
     .state_write_index(state_write_index),
@@ -260,7 +315,7 @@ module sca_chip #(
 
   bcast_net u_bcast_net (
     .clk(clk_run),
-    .rst_n(rst_core_n),
+    .rst_n(rst_cluster_n),
     .state_write_valid(state_write_valid),
     .state_write_tile(state_write_tile),
     .state_write_index(state_write_index),
@@ -277,15 +332,16 @@ module sca_chip #(
     .BANKS(BANKS)
   ) u_bank0 (
     .clk(clk_run),
-    .rst_n(rst_core_n),
+    .rst_n(rst_bank_n[0]),
     .scan_en(core_scan_en),
     .list_start(list_start[0]),
-    .list_enable(list_enable),
+    .list_enable(list_enable[0]),
     .last_row(list_last_row[0]),
+    .load_row(list_load_row[0]),
+    .load_entry(list_load_entry[0]),
+    .load_word(list_load_word),
     .write_request(list_write[0]),
     .write_bank(list_write_bank),
-    .write_row(list_write_row),
-    .write_data(list_write_data),
     .list_valid(list_valid[0]),
     .list_first(list_first[0]),
     .list_data(list_data[0])
@@ -295,15 +351,16 @@ module sca_chip #(
     .BANKS(BANKS)
   ) u_bank1 (
     .clk(clk_run),
-    .rst_n(rst_core_n),
+    .rst_n(rst_bank_n[1]),
     .scan_en(core_scan_en),
     .list_start(list_start[1]),
-    .list_enable(list_enable),
+    .list_enable(list_enable[1]),
     .last_row(list_last_row[1]),
+    .load_row(list_load_row[1]),
+    .load_entry(list_load_entry[1]),
+    .load_word(list_load_word),
     .write_request(list_write[1]),
     .write_bank(list_write_bank),
-    .write_row(list_write_row),
-    .write_data(list_write_data),
     .list_valid(list_valid[1]),
     .list_first(list_first[1]),
     .list_data(list_data[1])
@@ -313,15 +370,16 @@ module sca_chip #(
     .BANKS(BANKS)
   ) u_bank2 (
     .clk(clk_run),
-    .rst_n(rst_core_n),
+    .rst_n(rst_bank_n[2]),
     .scan_en(core_scan_en),
     .list_start(list_start[2]),
-    .list_enable(list_enable),
+    .list_enable(list_enable[2]),
     .last_row(list_last_row[2]),
+    .load_row(list_load_row[2]),
+    .load_entry(list_load_entry[2]),
+    .load_word(list_load_word),
     .write_request(list_write[2]),
     .write_bank(list_write_bank),
-    .write_row(list_write_row),
-    .write_data(list_write_data),
     .list_valid(list_valid[2]),
     .list_first(list_first[2]),
     .list_data(list_data[2])
@@ -331,15 +389,16 @@ module sca_chip #(
     .BANKS(BANKS)
   ) u_bank3 (
     .clk(clk_run),
-    .rst_n(rst_core_n),
+    .rst_n(rst_bank_n[3]),
     .scan_en(core_scan_en),
     .list_start(list_start[3]),
-    .list_enable(list_enable),
+    .list_enable(list_enable[3]),
     .last_row(list_last_row[3]),
+    .load_row(list_load_row[3]),
+    .load_entry(list_load_entry[3]),
+    .load_word(list_load_word),
     .write_request(list_write[3]),
     .write_bank(list_write_bank),
-    .write_row(list_write_row),
-    .write_data(list_write_data),
     .list_valid(list_valid[3]),
     .list_first(list_first[3]),
     .list_data(list_data[3])
@@ -347,7 +406,7 @@ module sca_chip #(
 
   sca_tile u_tile0 (
     .clk(clk_run),
-    .rst_n(rst_core_n),
+    .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),
     .scan_in(core_scan_in[0]),
     .scan_out(),
@@ -373,7 +432,7 @@ module sca_chip #(
 
   sca_tile u_tile1 (
     .clk(clk_run),
-    .rst_n(rst_core_n),
+    .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),
     .scan_in(core_scan_in[1]),
     .scan_out(),
@@ -399,7 +458,7 @@ module sca_chip #(
 
   sca_tile u_tile2 (
     .clk(clk_run),
-    .rst_n(rst_core_n),
+    .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),
     .scan_in(core_scan_in[2]),
     .scan_out(),
@@ -425,7 +484,7 @@ module sca_chip #(
 
   sca_tile u_tile3 (
     .clk(clk_run),
-    .rst_n(rst_core_n),
+    .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),
     .scan_in(core_scan_in[3]),
     .scan_out(),

@@ -29,7 +29,7 @@ module sweep_ctrl (
   output logic            sched_seed_load,
 
   output logic [3:0]      list_start,
-  output logic            list_enable,
+  output logic [3:0]      list_enable,
   output logic [3:0][7:0] list_last_row
 );
 
@@ -92,7 +92,8 @@ module sweep_ctrl (
 
   // sweep boundary
   // the banks start a sweep's reads two edges before it is decided, and a stop
-  // that arrives in between cancels them through list_enable
+  // that arrives in between cancels them through list_enable, which has one
+  // register for each bank so that every copy runs to its bank alone
   assign prefetch = run_active && !ending && (countdown == 9'd2);
   assign go_on = starting || ((sweeps_left != '0) && !stop_pending && !run_stop);
   assign step_due = (steps_left == 16'd1);
@@ -135,7 +136,7 @@ module sweep_ctrl (
       sched_seed_load <= 1'b0;
       swap_next <= 1'b0;
       list_start <= '0;
-      list_enable <= 1'b0;
+      list_enable <= '0;
     end else if (run_start) begin
       run_active <= 1'b1;
       starting <= 1'b1;
@@ -150,7 +151,7 @@ module sweep_ctrl (
         sched_active[t] <= (list_rows[t] != '0);
         list_start[t] <= (list_rows[t] != '0);
       end
-      list_enable <= 1'b1;
+      list_enable <= '1;
     end else begin
       sched_seed_load <= 1'b0;
       sched_swap <= decide;
@@ -179,7 +180,7 @@ module sweep_ctrl (
           running <= 1'b1;
         end else begin
           ending <= 1'b1;
-          list_enable <= 1'b0;
+          list_enable <= '0;
         end
       end
 
@@ -307,7 +308,7 @@ module sweep_ctrl (
       end else if (list_start[t]) begin
         model_reading[t] <= 1'b1;
         model_row[t] <= '0;
-      end else if (model_reading[t] && list_enable && (model_row[t] != list_last_row[t])) begin
+      end else if (model_reading[t] && list_enable[t] && (model_row[t] != list_last_row[t])) begin
         model_row[t] <= model_row[t] + 8'd1;
       end else begin
         model_reading[t] <= 1'b0;
@@ -315,7 +316,7 @@ module sweep_ctrl (
     end
 
     assign model_first_read[t] = model_reading[t] && (model_row[t] == '0);
-    assign model_last_read[t] = model_reading[t] && list_enable && (model_row[t] == list_last_row[t]);
+    assign model_last_read[t] = model_reading[t] && list_enable[t] && (model_row[t] == list_last_row[t]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
