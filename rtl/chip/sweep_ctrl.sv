@@ -297,8 +297,11 @@ module sweep_ctrl (
   logic [3:0][7:0] model_row;
   logic [3:0]      model_first_read;
   logic [3:0]      model_last_read;
-  logic [3:0][3:0] model_since_last;
-  logic [3:0][1:0] model_first_delayed;
+
+  localparam int HISTORY = LIST_LATENCY - SWAP_DELAY - 1;
+
+  logic [3:0][HISTORY-1:0] model_history;
+  logic [3:0]              model_first_read_delayed;
 
   for (genvar t = 0; t < 4; t++) begin : g_model
     always_ff @(posedge clk or negedge rst_n) begin
@@ -320,30 +323,28 @@ module sweep_ctrl (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        model_since_last[t] <= '0;
-        model_first_delayed[t] <= '0;
+        model_history[t] <= '0;
+        model_first_read_delayed[t] <= 1'b0;
       end else begin
-        if (model_last_read[t]) begin
-          model_since_last[t] <= 4'd1;
-        end else if ((model_since_last[t] != '0) && (model_since_last[t] != 4'd15)) begin
-          model_since_last[t] <= model_since_last[t] + 4'd1;
-        end
-        model_first_delayed[t] <= {model_first_delayed[t][0], model_first_read[t]};
+        model_history[t] <= {model_history[t][HISTORY-2:0], model_last_read[t]};
+        model_first_read_delayed[t] <= model_first_read[t];
       end
     end
 
-    // the swap that ends a sweep follows its decision by SWAP_DELAY edges;
-    // the sweep's last row must reach every next buffer before it
+    // the swap that ends a sweep follows its decision by SWAP_DELAY edges,
+    // and the sweep's last row must reach every next buffer before it. Both
+    // checks judge the edge after their condition, so an attempt that starts
+    // from a random power-up state is cancelled by the reset that follows.
     a_spin_latency: assert property (
-      @(posedge clk)
-      decide |-> (model_since_last[t] == '0) || (32'(model_since_last[t]) + SWAP_DELAY > LIST_LATENCY)
+      @(posedge clk) disable iff (!rst_n)
+      (model_last_read[t] || (|model_history[t])) |=> !decide
     );
 
     // the first row of a sweep is gathered three edges after its read, so the
     // swap that ends the sweep before must come within two
     a_gather_after_swap: assert property (
-      @(posedge clk)
-      model_first_delayed[t][1] |-> swap_next
+      @(posedge clk) disable iff (!rst_n)
+      model_first_read_delayed[t] |=> swap_next
     );
   end
 
