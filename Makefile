@@ -21,6 +21,8 @@ SRAM_LIB_SLOW := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 SRAM_LIB_TYP := $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 SRAM_LIB_FAST := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 IO_DIR := $(KIT)/libs.ref/sg13g2_io
+CELL_GDS := $(CELLS)/gds/sg13g2_stdcell.gds
+LAYER_MAP := $(PLATFORM)/sg13g2.map
 RC_TCL := $(PLATFORM)/setRC.tcl
 RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 SDC_HELPERS := /opt/signoff
@@ -35,6 +37,7 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
 STAGE := flow/stage.sh
+KLAYOUT := klayout -b
 
 include tools/tools.mk
 include flow/tile/tile.mk
@@ -42,7 +45,8 @@ include flow/tile/tile.mk
 
 .PHONY: help ci clean
 help:
-	@echo "targets: synth-tile tile-floorplan tile-place tile-abstract ci-flow eq-tile early-tile ci clean"
+	@echo "targets: synth-tile tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-views"
+	@echo "         signoff-tile-layout ci-flow eq-tile early-tile ci clean"
 
 ci: ci-flow eq-tile early-tile
 

@@ -48,7 +48,8 @@ Rows and tracks
 Rows of CoreSite (0.48 x 3.78 um) fill the core. Tracks on Metal1 to Metal5
 run at 0.48 um in x and 0.42 um in y from the die origin, the grid of the
 cells' pins. Both pitches divide the outline, so the tracks stay on grid in
-every mirrored copy. Signals route on Metal2 to Metal4.
+every mirrored copy. Signals route on Metal1 to Metal4, with Metal1 and
+Metal3 horizontal and Metal2 and Metal4 vertical.
 
 Pins
 ----
@@ -113,9 +114,47 @@ Placement
 ---------
 
 Placement is timing and routability driven, with a target density of 0.55,
-just above the utilization, so that the cells spread evenly. Metal3 is the
-only horizontal signal layer, and the gather crossbar's wires to both ends of
-the tile load it most. Placement is followed by a buffer at every port, repair
+just above the utilization, so that the cells spread evenly. The tile is 2.3
+times as wide as it is tall, and the gather crossbar's select and state wires
+run along its length, so the horizontal layers carry most of the wire. The
+placer plans its routes on Metal2 to Metal4 only. It would count Metal1 over
+the cells as free, where the router finds the cells' own Metal1, and would then
+pack the crossbar too tightly for Metal3. Placement is followed by a buffer at every port, repair
 of slew, load and fanout, timing repair at ideal clocks, and legalization.
 ``make ci-flow`` fails when a constraint names nothing, when an endpoint has
 no constraint, or when a cell has a supply pin without a net.
+
+Clock tree
+----------
+
+The tree is built from ``clk`` through the 48 clock gates to the 1,761 flops.
+Every leaf drives at most 8 clock pins, since the kit's fanout limit of 8
+holds on clock nets too, and a leaf cluster spans at most 100 um. The skew
+limit given to the tree builder is 0.25 ns, and the root nets have a
+non-default rule. The clock gates stand near the clock pin, so their enables
+are checked about 0.9 ns ahead of the registers, which the enable paths
+afford. After the tree the constraints are read again, so that the port
+budgets count from the mean clock arrival at the registers, and setup and
+hold are repaired at the slow and fast corners together.
+
+The tile's insertion delay is a share of the chip's limit of 5.9 ns from the
+pad, for which *Floorplan* keeps 1.8 ns. It is measured at sign-off as the
+mean arrival at the registers and is recorded with the runs.
+
+Routing
+-------
+
+Global routing keeps 15 % of each layer's tracks in reserve. Repair on the
+global routes follows, then antenna diodes (sg13g2_antennanp), with 10 % of
+margin on the antenna ratio. Filler cells (sg13g2_fill_1 to sg13g2_fill_8)
+fill the rows before the detailed route. Decap cells are left out, because
+they break Metal1 spacing (M1.b) next to some cells. Metal1 adds about 14 %
+to the horizontal tracks, mainly over the filler cells, which is what keeps
+Metal3 within its reserve.
+
+The final step writes the database, DEF, netlist and GDS, the GDS by merging
+the kit's cell layouts into the routed DEF with KLayout. The tile's LEF is
+written from the routed database and its Liberty views from the final
+database and its extracted parasitics, one session for each corner. Each
+view is written from the func constraints without the driving cells and the
+case analysis, since the chip's own tree and buffers drive the tile's ports.

@@ -8,18 +8,12 @@ read_db $::env(TILE_IN).odb
 read_sdc $::env(TILE_SDC)
 source $::env(RC_TCL)
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $place_layers
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
 
-# The flow times scan_en as an input instead of holding it at 0, so that
-# repair builds its buffer tree and the shift paths stay in view. It changes
-# only between shift and capture at the test clock, so it gets most of a
-# functional cycle.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 1.0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -min 0.1 [get_ports scan_en]
+scan_enable_free scan_en clk
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density

@@ -106,3 +106,13 @@ proc scan_remove_dead_drivers {net} {
     scan_remove_dead_drivers $input
   }
 }
+
+# The flow times the scan enable as an input instead of holding it at 0, so
+# that repair builds its buffer tree and the shift paths stay in view. It
+# changes only between shift and capture at the test clock, so it gets most
+# of a functional cycle. Call it after each read of the constraints.
+proc scan_enable_free {port clock} {
+  unset_case_analysis [get_ports $port]
+  set_input_delay {*}[at_mean_arrival $clock] -max 1.0 [get_ports $port]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0.1 [get_ports $port]
+}

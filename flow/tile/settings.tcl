@@ -9,7 +9,7 @@ set site CoreSite
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-set signal_layers Metal2-Metal4
+set signal_layers Metal1-Metal4
 
 # pins
 set pin_layer_vertical Metal2
@@ -40,3 +40,27 @@ set scan_band_height 15.12
 # placement
 set place_density 0.55
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*}
+
+# The placer counts Metal1 as free over the cells, where the router finds
+# their own Metal1, so it plans its routes on Metal2 to Metal4 alone.
+set place_layers Metal2-Metal4
+
+# timing corners
+set corners {slow fast}
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_max_skew 0.25
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+
+# repair after the tree
+set setup_margin 0.05
+set hold_margin 0.05
+
+# routing
+set route_adjustments {Metal1 0.15 Metal2 0.15 Metal3 0.15 Metal4 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

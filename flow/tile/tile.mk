@@ -9,22 +9,24 @@ TILE_STAGES := $(TILE_DIR)/synth/stages
 TILE_FLOORPLAN := $(TILE_DIR)/1_floorplan
 TILE_PDN := $(TILE_DIR)/2_pdn
 TILE_PLACE := $(TILE_DIR)/3_place
+TILE_CTS := $(TILE_DIR)/4_cts
+TILE_ROUTE := $(TILE_DIR)/5_route
+TILE_FINAL := $(TILE_DIR)/final/sca_tile
 TILE_LEF := $(TILE_DIR)/views/sca_tile.lef
 TILE_REPORTS := $(TILE_DIR)/reports
 TILE_LOGS := $(TILE_DIR)/logs
 TILE_COMMON := flow/tile/settings.tcl flow/tile/scan.tcl $(PNR_HOOKS) $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW)
 
-# stages whose databases give the abstract and the timing views
-TILE_ABSTRACT_STAGE ?= pdn
-TILE_VIEW_STAGE ?= place
+# stage whose database gives the abstract
+TILE_ABSTRACT_STAGE ?= route
 TILE_ABSTRACT_DB = $(TILE_$(call uppercase,$(TILE_ABSTRACT_STAGE)))
-TILE_VIEW_DB = $(TILE_$(call uppercase,$(TILE_VIEW_STAGE)))
 
 # outline for the chip floorplan, read from the tile's settings
 TILE_WIDTH := $(shell sed -n 's/^set TILE_WIDTH //p' flow/tile/settings.tcl)
 TILE_HEIGHT := $(shell sed -n 's/^set TILE_HEIGHT //p' flow/tile/settings.tcl)
 
-.PHONY: synth-tile tile-floorplan tile-pdn tile-place tile-abstract tile-views ci-flow eq-tile early-tile
+.PHONY: synth-tile tile-floorplan tile-pdn tile-place tile-cts tile-route tile-finish tile-abstract tile-views \
+  signoff-tile-layout ci-flow eq-tile early-tile
 
 synth-tile:
 	@$(STAGE) synth-tile $(TILE_LOGS)/synth.log "$(TILE_NETLIST)" \
@@ -55,6 +57,34 @@ tile-place: tile-pdn
 	  $(PNR) flow/tile/place.tcl
 	@grep -E '^(scan:|worst slack|tns)' $(TILE_LOGS)/3_place.log
 
+tile-cts: tile-place
+	@$(STAGE) tile-cts $(TILE_LOGS)/4_cts.log "$(TILE_CTS).odb $(TILE_CTS).def" \
+	  "$(TILE_PLACE).odb $(TILE_SDC) flow/tile/cts.tcl $(TILE_COMMON) $(LIB_FAST) $(RC_TCL)" \
+	  env TILE_IN=$(TILE_PLACE) TILE_OUT=$(TILE_CTS) TILE_SDC=$(TILE_SDC) TILE_REPORTS=$(TILE_REPORTS) \
+	  $(PNR) flow/tile/cts.tcl
+	@grep -E '^(worst slack|tns)|latency$$|skew$$' $(TILE_LOGS)/4_cts.log
+
+tile-route: tile-cts
+	@$(STAGE) tile-route $(TILE_LOGS)/5_route.log "$(TILE_ROUTE).odb $(TILE_ROUTE).def" \
+	  "$(TILE_CTS).odb $(TILE_SDC) flow/tile/route.tcl $(TILE_COMMON) $(LIB_FAST) $(RC_TCL)" \
+	  env TILE_IN=$(TILE_CTS) TILE_OUT=$(TILE_ROUTE) TILE_SDC=$(TILE_SDC) TILE_REPORTS=$(TILE_REPORTS) \
+	  $(PNR) flow/tile/route.tcl
+	@grep -E '^(route:|worst slack|tns)' $(TILE_LOGS)/5_route.log
+
+# final database, DEF, netlists, parasitics and GDS
+tile-finish: tile-route
+	@mkdir -p $(dir $(TILE_FINAL))
+	@$(STAGE) tile-finish $(TILE_LOGS)/6_finish.log \
+	  "$(TILE_FINAL).odb $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef" \
+	  "$(TILE_ROUTE).odb $(TILE_SDC) flow/tile/finish.tcl $(TILE_COMMON) $(LIB_FAST) $(RCX_RULES)" \
+	  env TILE_IN=$(TILE_ROUTE) TILE_FINAL=$(TILE_FINAL) TILE_SDC=$(TILE_SDC) TILE_REPORTS=$(TILE_REPORTS) \
+	  $(PNR) flow/tile/finish.tcl
+	@$(STAGE) tile-gds $(TILE_LOGS)/6_gds.log "$(TILE_FINAL).gds" \
+	  "$(TILE_FINAL).def flow/tile/gds.py $(TECH_LEF) $(CELL_LEF) $(LAYER_MAP) $(CELL_GDS)" \
+	  $(KLAYOUT) -r flow/tile/gds.py -rd design=$(TILE_FINAL).def -rd lefs="$(TECH_LEF) $(CELL_LEF)" \
+	  -rd layers=$(LAYER_MAP) -rd cells="$(CELL_GDS)" -rd out=$(TILE_FINAL).gds
+	@grep '^finish:' $(TILE_LOGS)/6_finish.log
+
 tile-abstract: tile-$(TILE_ABSTRACT_STAGE)
 	@mkdir -p $(dir $(TILE_LEF))
 	@$(STAGE) tile-abstract $(TILE_LOGS)/abstract.log "$(TILE_LEF)" \
@@ -62,16 +92,21 @@ tile-abstract: tile-$(TILE_ABSTRACT_STAGE)
 	  env TILE_IN=$(TILE_ABSTRACT_DB) TILE_LEF=$(TILE_LEF) $(PNR) flow/tile/abstract.tcl
 
 # timing views, one session a corner so that each holds its own delays
-tile-views: tile-$(TILE_VIEW_STAGE)
+tile-views: tile-finish
 	@mkdir -p $(dir $(TILE_LEF))
 	@for corner in slow:$(LIB_SLOW) typ:$(LIB_TYP) fast:$(LIB_FAST); do \
 	  name=$${corner%%:*}; lib=$${corner#*:}; \
 	  $(STAGE) tile-views-$$name $(TILE_LOGS)/views_$$name.log "$(TILE_DIR)/views/sca_tile_$$name.lib" \
-	    "$(TILE_VIEW_DB).odb $(TILE_SDC) flow/tile/views.tcl $(TILE_COMMON) $$lib" \
-	    env TILE_IN=$(TILE_VIEW_DB) TILE_SDC=$(TILE_SDC) TILE_VIEW_LIB=$$lib \
+	    "$(TILE_FINAL).odb $(TILE_FINAL).spef $(TILE_SDC) flow/tile/views.tcl $(TILE_COMMON) $$lib" \
+	    env TILE_IN=$(TILE_FINAL) TILE_SDC=$(TILE_SDC) TILE_VIEW_LIB=$$lib \
 	    TILE_VIEW=$(TILE_DIR)/views/sca_tile_$$name.lib TILE_VIEW_SDC=$(TILE_LOGS)/views_$$name.sdc \
 	    $(PNR) flow/tile/views.tcl || exit 1; \
 	done
+
+# sign-off's layout checks, short of DRC and LVS
+TILE_LAYOUT_CHECKS := slack,electrical,clocks,placement,routing,antenna,grid
+signoff-tile-layout: tile-finish
+	signoff run signoff/sca_tile.toml --only $(TILE_LAYOUT_CHECKS) --out $(TILE_DIR)/so_layout
 
 # Synthesis and the tile through placement, failing on constraints that name
 # nothing, endpoints without a constraint and cells without a supply.

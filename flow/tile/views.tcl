@@ -4,6 +4,7 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_liberty $::env(TILE_VIEW_LIB)
 read_db $::env(TILE_IN).odb
+read_spef $::env(TILE_IN).spef
 
 # The chip's clock tree and buffers drive the tile's ports, so the view is
 # written without the drivers that the tile's own constraints assume, which
@@ -19,8 +20,8 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $constraints
+set ::clock_tree_built 1
 read_sdc $::env(TILE_VIEW_SDC)
-source $::env(RC_TCL)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name [file rootname [file tail $view]] -cell_name sca_tile $view
