@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the layout flow. Slacks are the worst over the modes
+and corners of the last stage reached, setup at the slow corner and hold at
+the fast one, from sign-off where it ran and from the flow's own extraction
+otherwise. Overflow counts the gcell edges over the global router's reserve,
+before and after repair on the global routes. DRC counts the detailed
+router's markers and, where sign-off ran, the kit's deck. Area is the cell
+area without filler cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - tile_route_1 A, signals on Metal2 to Metal4
+     - 16aea3b, uncommitted flow changes
+     - tile, extracted
+     - 0.914
+     - 0.000
+     - 0.099
+     - 38, 39
+     - 0 markers
+     - 257,264
+   * - tile_route_1 C, Metal1 for placer and router
+     - 16aea3b, uncommitted flow changes
+     - tile, extracted
+     - 0.778
+     - 0.000
+     - 0.091
+     - 66, 148
+     - 0 markers
+     - 256,850
+   * - tile_route_1 B, Metal1 for the router
+     - 16aea3b, uncommitted flow changes
+     - tile, whole sign-off, bench and gate-level simulation failing
+     - 1.016
+     - 0.000
+     - 0.114
+     - 2, 1
+     - 0 markers, deck clean
+     - 256,308
+   * - tile_route_1 B, the same layout after the bench fixes
+     - 5ca6778, uncommitted flow changes
+     - tile, SIGNOFF PASS
+     - 1.016
+     - 0.000
+     - 0.114
+     - 2, 1
+     - 0 markers, deck clean
+     - 256,308
+   * - chip_place_1, committed chip RTL and flow
+     - e1589b5
+     - chip, placed, trial global route
+     - -12.160
+     - -721.670
+     - before the tree
+     - 1394
+     - not routed
+     - 302,932
+   * - chip_place_1, pipelined link and list paths, regional resets, new regions
+     - e1589b5, uncommitted RTL and flow changes
+     - chip, placed, trial global route
+     - 0.430
+     - 0.000
+     - before the tree
+     - 0
+     - not routed
+     - 339,984
