@@ -9,8 +9,11 @@ THREADS := 6
 KIT := $(PDK_ROOT)/ihp-sg13g2
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CELLS := $(KIT)/libs.ref/sg13g2_stdcell
-TECH_LEF := $(CELLS)/lef/sg13g2_tech.lef
-CELL_LEF := $(CELLS)/lef/sg13g2_stdcell.lef
+# The platform's technology LEF is the one sign-off reads. The kit's copy
+# names the TopVia rules differently and has another TopMetal1 pitch, so a
+# layout made with it does not load there.
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 LIB_SLOW := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LIB_TYP := $(CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 LIB_FAST := $(CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -43,12 +46,36 @@ include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/chip/chip.mk
 
-.PHONY: help ci clean
+.PHONY: help ci clean model-test docs bench-tile bench-chip early-chip
 help:
 	@echo "targets: synth-tile tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-views"
 	@echo "         signoff-tile-layout ci-flow eq-tile early-tile ci clean"
 
-ci: ci-flow eq-tile early-tile
+# checks of every landing, each run on its own with a count at the end
+CI_CHECKS := model-test docs bench-tile bench-chip ci-flow eq-tile early-tile \
+  ci-chip early-chip $(EXTRA_CI_CHECKS)
+
+ci:
+	scripts/run_checks.sh $(CI_CHECKS)
+
+model-test:
+	python3 -m pytest -q model/tests
+
+docs:
+	for file in README.rst doc/*.rst runs/*.rst; do \
+	  python3 -m docutils --halt=warning "$$file" /dev/null || exit 1; done
+
+# sign-off of the sources alone; its own out folders, since a run empties its folder
+bench-tile:
+	signoff run signoff/sca_tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/so_tile
+
+bench-chip:
+	signoff run signoff/sca_chip.toml --only lock,design,bench,mutants --out $(BUILD)/ci/so_chip
+
+# on the placed DEF, where the scan chains are stitched and every exception
+# on the scan outputs has a path to match
+early-chip: chip-place
+	signoff run signoff/sca_chip.toml --early $(CHIP_DIR)/place/sca_chip.def
 
 clean:
 	rm -rf $(BUILD)/sca_tile $(BUILD)/sca_chip

@@ -144,8 +144,10 @@ List wires
 
 The SRAMs block Metal1 to Metal4. Metal5 and TopMetal2 run horizontally, along
 the SRAM's long side, so only TopMetal1 could take a list wire across an SRAM.
-TopMetal1 has a 3.28 um pitch, 239 tracks over 784.48 um, and the grid's
-TopMetal1 straps leave about 180 of them, against the 258 list wires of the
+A TopMetal1 wire takes 3.28 um of width and spacing, so 239 fit over
+784.48 um (the technology LEF's track pitch of 2.28 um is closer than two
+wires can stand), and the grid's TopMetal1 straps leave about 180 of them,
+against the 258 list wires of the
 pair behind the SRAM (256 data wires with ``list_valid`` and ``list_first``).
 No list wire therefore crosses an SRAM. The capture registers of a pair send
 the low half of each word (lanes 0 and 1 of the bank) to one column end and

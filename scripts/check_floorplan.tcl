@@ -144,8 +144,8 @@ if {$level eq "chip"} {
   }
 } else {
   source [file join $root flow tile settings.tcl]
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
   read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 }
 read_def $def_file

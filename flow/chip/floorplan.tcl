@@ -42,8 +42,9 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
 # pad rows
+make_fake_io_site -name $corner_site -width $io_length -height $io_length
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site sg13g2_cornerSite -offset $io_offset
+  -corner_site $corner_site -offset $io_offset
 
 
 foreach kind [array names supply_master] {

@@ -22,18 +22,19 @@ proc lef_size {file macro} {
 
 # kit
 set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set io_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set tech_lef [setting TECH_LEF $platform/lef/sg13g2_tech.lef]
+set cell_lef [setting CELL_LEF $platform/lef/sg13g2_stdcell.lef]
+set io_lef $platform/lef/sg13g2_io.lef
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
 set bondpad_master bondpad_70x70
-set bondpad_lef [file join $::env(FLOW_HOME) platforms ihp-sg13g2 lef $bondpad_master.lef]
+set bondpad_lef $platform/lef/$bondpad_master.lef
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
-set rc_script [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+set rc_script $platform/setRC.tcl
 
 # design inputs
 set tile_master sca_tile
@@ -61,6 +62,8 @@ set bondpad_size 70.0
 set io_offset [expr {$seal_space + $bondpad_size}]
 set io_length 180.0
 set io_width 80.0
+# the platform's pad LEF has no site for the corner cells
+set corner_site sg13g2_cornerSite
 set ring_space 30.4
 set site_width 0.48
 set row_height 3.78
