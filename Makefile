@@ -45,6 +45,7 @@ KLAYOUT := klayout -b
 include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/chip/chip.mk
+include scripts/timing_checks.mk
 
 .PHONY: help ci clean model-test docs bench-tile bench-chip early-chip
 help:
