@@ -43,9 +43,11 @@ STAGE := flow/stage.sh
 KLAYOUT := klayout -b
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/tile/tile.mk
 -include flow/chip/chip.mk
 include scripts/timing_checks.mk
+include scripts/checks.mk
 
 .PHONY: help ci clean model-test docs bench-tile bench-chip early-chip
 help:

@@ -64,7 +64,9 @@
       "+test=reset_host",
       "+test=credits",
       "+test=run_packets",
-      "+test=stop_sweep"
+      "+test=stop_sweep",
+      "+test=crossbar",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -339,17 +339,31 @@ workload      512 spins at degree 31 with a stepping schedule. The run prints
 half_load     256 spins on tiles 0 and 1, then a full run without a state write, with
               every word read back after each. The run gives half-load activity.
 idle          Link traffic and register reads without a run, for idle activity.
-resets        Each reset alone during a list write, a register write, a state write and
-              a state-read response, with an access in the first cycle after it ends.
+reset_core    ``rst_n`` alone during a list write, a register write, a state write, a
+              state-read response and a run, with an access in the first cycle after
+              it ends.
+reset_host    The same for ``host_rst_n``, with the run going on through it.
 credits       Back-pressure in both directions, with the receive FIFO full and output
               credits withheld.
-run_packets   Every packet during a run, and a stop at each cycle from four before a
-              swap to two after it.
-corner_cases  A state read straight after a state write. Starts with every
-              ``list_rows`` or ``sweep_count`` at zero, each followed by a normal run.
-              Headers after the 128th, and a continuation flag on a tile's last row.
-              Bad opcodes and bank numbers above 3. The schedules of penalty 20 with
-              scale 12 and of temperature 255 with scale 253.
+run_packets   Every packet during a run, bad opcodes, ignored header bits and a stop
+              straight after a start.
+stop_sweep    A stop at each of 26 host cycles after a start, straddling the sweep
+              boundaries in order.
+lists         Starts with every ``list_rows`` or ``sweep_count`` at zero, a state read
+              straight after a state write, headers after the 128th, a continuation
+              flag on a tile's last row, ``list_rows`` above 256 and bank numbers
+              above 3.
+schedule      Eight schedules, among them penalty 20 with scale 12, temperature 255
+              with scale 253, a saturating penalty and a run past 65535 cycles.
+crossbar      Lists whose state and its inverse are fixed points, where one wrong
+              neighbour read flips a spin. Every tile reads every spin on every lane
+              in both states, and partial sweeps end inside each group of 16 spins.
+              Each run is repeated without a state write, so that it gathers what
+              the first one left in every tile's next buffer. A last run starts
+              from the state that ``rst_n`` leaves.
+capture       Test mode with ``scan_en`` at 0: the host side on ``clk`` and the
+              resets past their synchronizers, through a run, ``rst_n`` alone and the
+              return to functional use.
 ============  ============================================================================
 
 The sign-off command checks the testbench on the RTL and the netlists,

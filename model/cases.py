@@ -33,6 +33,7 @@ RECORD = 0x14
 REQUIRE_SPREAD = 0x15
 MARK = 0x16
 CHECK_OUT_CREDITS = 0x17
+MODE = 0x18
 
 CAPTURE_FLAG = 0x80
 PREFIX_FIRST = 0x80
@@ -219,6 +220,11 @@ class Session:
             self.chip.reset_core()
         else:
             self.chip.reset_host()
+
+    def mode(self, test):
+        # both pins go low around the change, as for a reset of both
+        self.script.op(MODE, 1 if test else 0)
+        self.chip.reset_core()
 
     def write(self, folder):
         self.script.write(folder)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 from pathlib import Path
 
 from cases import (CHECK_CREDITS, CORE_PIN, EXPECT, EXPECT_PREFIX, FIGURE_SWEEPS, HOST_PIN,
@@ -735,6 +736,246 @@ def stop_sweep(folder):
     s.write(folder)
 
 
+# crossbar lists
+# each spin reads 30 neighbours at weight +-1 and itself at -29, signed so that
+# the written state and its inverse are fixed points and one wrong read flips it
+
+CROSSBAR_SETS = 4
+NEIGHBOURS = 30
+SELF_WEIGHT = -(NEIGHBOURS - 1)
+SLOTS = [(0, lane) for lane in range(1, 16)] + [(1, lane) for lane in range(16)]
+LANE_ZERO_SLOT = SLOTS.index((1, 0))
+FULL_LIST_ROWS = 2 * 128
+
+
+def self_slot(local, list_set):
+    return (local + list_set) % 15
+
+
+def group_bits(odd):
+    bits = [b for b in range(16) if (b % 2 == 1 or b == 15) == odd]
+    return [128 * port + 16 * word + b for port in range(4) for word in range(8) for b in bits]
+
+
+def crossbar_plan(rng, tile):
+    # plan[set][local] holds a spin's slots: a neighbour, or None for the spin itself
+    needed = [set(range(512)) for _ in range(16)]
+    plan = [[[None] * len(SLOTS) for _ in range(128)] for _ in range(CROSSBAR_SETS)]
+
+    def open_slots(list_set, local):
+        entries = plan[list_set][local]
+        return [k for k in range(len(SLOTS))
+                if entries[k] is None and k != LANE_ZERO_SLOT and k != self_slot(local, list_set)]
+
+    # lane 0 exists only in continuation rows, so it takes every set to cover it
+    for list_set in range(CROSSBAR_SETS):
+        for local in range(128):
+            j = 128 * list_set + (local + 1) % 128
+            plan[list_set][local][LANE_ZERO_SLOT] = j
+            needed[0].discard(j)
+
+    # set 0 also serves the partial sweeps: its first 15 spins read the odd bits
+    # and bit 15 of every group, the next 16 the even bits
+    for first, count, odd in ((0, 15, True), (15, 16, False)):
+        spins = group_bits(odd)
+        rng.shuffle(spins)
+        for n in range(count):
+            free = open_slots(0, first + n)
+            for j in spins[n::count]:
+                k = next((k for k in free if j in needed[SLOTS[k][1]]), free[0])
+                free.remove(k)
+                plan[0][first + n][k] = j
+                needed[SLOTS[k][1]].discard(j)
+
+    for list_set in range(CROSSBAR_SETS):
+        for local in range(128):
+            for k in open_slots(list_set, local):
+                lane = SLOTS[k][1]
+                if needed[lane]:
+                    j = rng.choice(sorted(needed[lane]))
+                    needed[lane].discard(j)
+                else:
+                    j = rng.randrange(512)
+                plan[list_set][local][k] = j
+
+    if any(needed):
+        raise AssertionError(f"the crossbar lists of tile {tile} miss a spin on some lane")
+    return plan
+
+
+def crossbar_rows(entries_by_spin, tile, state):
+    rows = []
+    for local, entries in enumerate(entries_by_spin):
+        spin = 128 * tile + local
+        sign = 1 if state[spin] else -1
+        words = [entry(spin, SELF_WEIGHT) if j is None else entry(j, sign if state[j] else -sign)
+                 for j in entries]
+        rows.append([header(0, True)] + words[:15])
+        rows.append(words[15:])
+    return rows
+
+
+def list_reads(entries_by_spin, active):
+    # (neighbour, lane) of every read that flips its spin when wrong
+    return [(j, SLOTS[k][1]) for entries in entries_by_spin[:active] for k, j in enumerate(entries)
+            if j is not None]
+
+
+# faults of one group of 16 spins of one port in one tile's next buffer: a
+# clock gate that is always open, or one held bit that inverts on every write
+# to the group's other bits
+
+class GroupFault:
+    def __init__(self, tile, port, word, bit=None):
+        self.tile = tile
+        self.port = port
+        self.word = word
+        self.bit = bit
+        self.base = 128 * port + 16 * word
+        self.group = None
+
+    def write(self, local, value):
+        if self.bit is None:
+            self.group[local % 16] = value
+        elif local // 16 == self.word:
+            if local % 16 != self.bit:
+                self.group[self.bit] ^= 1
+            self.group[local % 16] = value
+
+    def wrong(self, state):
+        return {self.base + b for b in range(16) if self.group[b] != state[self.base + b]}
+
+    def caught(self, runs):
+        # runs: (state written before the run or None, state, list rows, reads per tile)
+        for written, state, rows, reads in runs:
+            if written is not None:
+                if self.group is None:
+                    self.group = written[self.base:self.base + 16]
+                for local in range(128):
+                    self.write(local, written[128 * self.port + local])
+            wrong = self.wrong(state)
+            if any(j in wrong for j, _ in reads[self.tile]):
+                return True
+            for local in range(rows[self.port] // 2):
+                self.write(local, state[128 * self.port + local])
+            if self.tile == self.port and self.wrong(state):
+                return True
+        return False
+
+
+def check_crossbar(runs, full_runs):
+    for tile, port, word in itertools.product(range(4), range(4), range(8)):
+        if not GroupFault(tile, port, word).caught(runs):
+            raise AssertionError(f"the case cannot tell tile {tile}, port {port}, group {word} always written")
+        for bit in range(16):
+            if not GroupFault(tile, port, word, bit).caught(runs):
+                raise AssertionError(f"the case cannot tell tile {tile}, port {port}, group {word}, "
+                                     f"bit {bit} inverted while held")
+    for tile, value in itertools.product(range(4), (0, 1)):
+        seen = {(j, lane) for state, reads in full_runs for j, lane in reads[tile] if state[j] != value}
+        if len(seen) != 512 * 16:
+            raise AssertionError(f"the case cannot tell a gather input of tile {tile} stuck at {value}")
+
+
+def crossbar(folder):
+    s = Session("crossbar", 1111)
+    open_link(s)
+    chip = s.chip
+    plans = [crossbar_plan(s.rng, tile) for tile in range(4)]
+    runs = []
+    full_runs = []
+
+    # the second run starts without a state write, so it gathers whatever the
+    # first one left in each tile's next buffer
+    def run_twice(state, rows, reads):
+        s.write_state(state)
+        for again in (False, True):
+            s.run_to_end()
+            if chip.state != state:
+                raise AssertionError("the crossbar state is not a fixed point")
+            s.read_state()
+            runs.append((None if again else state, state, rows, reads))
+        s.sync()
+
+    # the last set holds all ones, so that all zeros, the reset state, is a fixed point too
+    for list_set in range(CROSSBAR_SETS):
+        s.mark(f"crossbar list set {list_set}, a state and its inverse")
+        state = random_state(s.rng) if list_set < CROSSBAR_SETS - 1 else [1] * 512
+        inverse = [1 - bit for bit in state]
+        for tile in range(4):
+            s.write_rows(tile, crossbar_rows(plans[tile][list_set], tile, state))
+        s.configure(sweep_count=1, sweeps_per_step=1, temperature=0, temperature_scale=0, penalty=0,
+                    penalty_scale=0, seed=0x1111 * (list_set + 1), list_rows=[FULL_LIST_ROWS] * 4)
+        reads = [list_reads(plans[tile][list_set], 128) for tile in range(4)]
+        for written in (state, inverse):
+            run_twice(written, [FULL_LIST_ROWS] * 4, reads)
+            full_runs.append((written, reads))
+
+        if list_set != 0:
+            continue
+        for word in range(8):
+            s.mark(f"partial sweeps ending inside group {word}")
+            active = 16 * word + 15
+            s.configure(list_rows=[2 * active] * 4)
+            partial = [list_reads(plans[tile][0], active) for tile in range(4)]
+            run_twice(inverse if word % 2 else state, [2 * active] * 4, partial)
+        s.configure(list_rows=[FULL_LIST_ROWS] * 4)
+
+    check_crossbar(runs, full_runs)
+
+    s.mark("rst_n clears every tile's next buffer: a run from the reset state")
+    s.write_state([1] * 512)
+    s.sync()
+    s.reset(CORE_PIN)
+    open_link(s)
+    s.read_state()
+    s.configure(sweep_count=1, list_rows=[FULL_LIST_ROWS] * 4)
+    s.run_to_end()
+    s.read_state()
+    s.sync()
+    last_set = [list_reads(plans[tile][CROSSBAR_SETS - 1], 128) for tile in range(4)]
+    for tile, port, word in itertools.product(range(4), range(4), range(8)):
+        group = range(128 * port + 16 * word, 128 * port + 16 * word + 16)
+        if tile != port and not any(j in group for j, _ in last_set[tile]):
+            raise AssertionError(f"the case cannot tell tile {tile}, port {port}, group {word} left out of the reset")
+    s.write(folder)
+
+
+def capture(folder):
+    s = Session("capture", 1212)
+    s.mark("test mode: host side on clk, resets past their synchronizers")
+    s.mode(test=True)
+    open_link(s)
+    small_problem(s, 12)
+    s.configure(sweep_count=6, sweeps_per_step=1, temperature=80, temperature_scale=240,
+                penalty=5, penalty_scale=24, seed=0x7E57C10C, list_rows=[12] * 4)
+    s.write_state(random_state(s.rng))
+    s.read_state()
+    s.sync()
+
+    s.mark("run in test mode")
+    s.run_to_end()
+    read_results(s)
+    s.read_registers(ALL_REGISTERS)
+    s.sync()
+
+    s.mark("rst_n alone in test mode, then a run from the cleared state")
+    s.reset(CORE_PIN)
+    open_link(s)
+    s.read_state()
+    s.configure(sweep_count=3, list_rows=[12] * 4)
+    s.run_to_end()
+    read_results(s)
+    s.sync()
+
+    s.mark("back to functional use")
+    s.mode(test=False)
+    open_link(s)
+    s.read_registers((STATUS, CHIP_ID, LIST_ROWS[0]))
+    s.sync()
+    s.write(folder)
+
+
 RUNS = {
     "workload": workload,
     "half_load": half_load,
@@ -746,6 +987,8 @@ RUNS = {
     "credits": credits,
     "run_packets": run_packets,
     "stop_sweep": stop_sweep,
+    "crossbar": crossbar,
+    "capture": capture,
 }
 
 

@@ -64,11 +64,6 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
-[[coverage.exclude]]
-module = "reset_sync"
-text = ["test_mode ? rst_in_n : stage2"]
-reason = "test_mode is 1 only in scan, where the scan shift simulation drives it; the functional bench holds it at 0"
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -1,0 +1,38 @@
+CHECKS_DIR := $(BUILD)/checks
+
+# reset check
+XCHECK_MODELS = $(CELLS)/verilog/sg13g2_udp.v $(CELLS)/verilog/sg13g2_stdcell.v \
+  $(IO_DIR)/verilog/sg13g2_io.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/$(SRAM).v $(wildcard tb/bondpad_70x70.v)
+XCHECK_NETLISTS = $(TILE_FINAL).v $(CHIP_DIR)/final/sca_chip.v
+XCHECK = python3 scripts/reset_xcheck.py --simulator '$(SIM_FOUR_STATE)' --models $(XCHECK_MODELS)
+
+# gating share
+GATING_LIBS = $(LIB_TYP) $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(SRAM_LIB_TYP)
+GATING_LEVELS = sca_tile=$(TILE_NETLIST) sca_chip=$(CHIP_NETLIST)
+GATING = python3 scripts/gating_share.py $(foreach l,$(GATING_LIBS),--lib $(l))
+
+.PHONY: reset-xcheck reset-xcheck-netlist reset-xcheck-bad gating-share gating-share-bad checks
+
+reset-xcheck:
+	$(XCHECK) --work $(CHECKS_DIR)/xcheck_rtl
+
+# XCHECK_NETLISTS takes the synthesized netlists too, the tile's first
+reset-xcheck-netlist:
+	$(XCHECK) --work $(CHECKS_DIR)/xcheck_netlist --netlist $(XCHECK_NETLISTS)
+
+# the bad case leaves sched_active without its reset
+reset-xcheck-bad:
+	$(XCHECK) --work $(CHECKS_DIR)/xcheck_bad --patch tests/cases/reset_xcheck_bad.patch --expect-fail
+
+# GATING_LEVELS takes final netlists as well, lower levels first
+gating-share:
+	@mkdir -p $(CHECKS_DIR)
+	$(GATING) $(GATING_LEVELS) | tee $(CHECKS_DIR)/gating_share.log
+
+gating-share-bad:
+	@status=0; $(GATING) gating_bad=tests/cases/gating_bad.v || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "gating-share-bad: status $$status, not a failed share"; exit 1; fi
+	@echo "gating-share-bad: failed as it must"
+
+checks: reset-xcheck reset-xcheck-bad gating-share gating-share-bad
