@@ -66,10 +66,10 @@ long edges and on Metal3 on the right edge.
    * - ``list_data`` lanes 0, 1, 4, 5 and so on, then ``list_valid`` and
        ``list_first``
      - bottom
-     - from 12 um right of the bottom left corner, in lane order
+     - from 4.8 um right of the bottom left corner, in lane order
    * - ``list_data`` lanes 2, 3, 6, 7 and so on
      - bottom
-     - ending 12 um left of the bottom right corner, in lane order
+     - ending 4.8 um left of the bottom right corner, in lane order
    * - ``clk``
      - right
      - 12 um below the top right corner

@@ -15,7 +15,9 @@ set signal_layers Metal1-Metal4
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set pin_spacing_tracks 2
-set list_pin_corner_offset 12.0
+# 130 list pins at two tracks must end inside the 135.8 um corridor beside
+# the SRAM column, which 12 um from the corner missed by 1 um
+set list_pin_corner_offset 4.8
 set control_pin_corner_offset 24.0
 set clock_pin_corner_offset 12.0
 
