@@ -56,7 +56,8 @@ help:
 
 # checks of every landing, each run on its own with a count at the end
 CI_CHECKS := model-test docs bench-tile bench-chip ci-flow eq-tile early-tile \
-  ci-chip early-chip $(EXTRA_CI_CHECKS)
+  ci-chip early-chip reset-xcheck reset-xcheck-bad gating-share gating-share-bad \
+  current-density-bad $(EXTRA_CI_CHECKS)
 
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
