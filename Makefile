@@ -44,10 +44,12 @@ KLAYOUT := klayout -b
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/sim_netlist.mk
 include flow/tile/tile.mk
 -include flow/chip/chip.mk
 include scripts/timing_checks.mk
 include scripts/checks.mk
+include scripts/sim_checks.mk
 
 .PHONY: help ci clean model-test docs bench-tile bench-chip early-chip
 help:
