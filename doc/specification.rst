@@ -67,22 +67,22 @@ wrapper, with A_DLY and A_BM tied high and the BIST inputs held inactive. Its
 tile stand in a column outboard of it, mirrored as the tile is, so that lane
 order along the tile edge follows DOUT order along the column (*Floorplan*).
 
-LANES sets the lanes of a tile and accepts 12, 16 or 20. The RTL default and
-the floorplan are for 16. The value is fixed after the first synthesis of the
-tile as the one whose cell count comes nearest 14,000. With 12 or 20 lanes,
-each column holds one unpaired bank with a channel of its own, and the outline
-is derived again.
+LANES sets the lanes of a tile and accepts 12, 16 or 20. The value was fixed
+after the first synthesis of the tile as the one whose cell count comes nearest
+14,000, which is 16. With 12 or 20 lanes each column would hold one unpaired
+bank with a channel of its own, and the outline would be derived again.
 
 =====  ============  =====  ======  ===========  ===========================
 LANES  Banks a tile  SRAMs  Degree  Field bound  Tile cells, first synthesis
 =====  ============  =====  ======  ===========  ===========================
-12     3             12     23      9655         not yet synthesized
-16     4             16     31      10167        not yet synthesized
-20     5             20     39      10679        not yet synthesized
+12     3             12     23      9655         12,057
+16     4             16     31      10167        14,623
+20     5             20     39      10679        17,285
 =====  ============  =====  ======  ===========  ===========================
 
-The chosen value is entered here with the cell counts once the first synthesis
-has run.
+The cell counts come from the project's synthesis script at the slow corner
+with registers kept one to one with the RTL, on the tile RTL of commit
+d05025f.
 
 Units
 -----
