@@ -8,6 +8,7 @@ SYNTH_REFERENCE = gatesyn ref --threads $(THREADS)
 PNR = laypnr -threads $(THREADS) -no_init -exit
 PNR_HOOKS := $(wildcard $(CURDIR)/tools/pnr_hooks.tcl)
 export PNR_HOOKS
+CHIP_PNR_HOOKS := $(wildcard $(CURDIR)/tools/pnr_chip_hooks.tcl)
 
 # pictures of a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
