@@ -325,8 +325,9 @@ settings.
 =================  ===================================================================================
 Item               Rule
 =================  ===================================================================================
-utilization        top's cells over its regions 54 %, a tile's cells over its core 52 %, each within
-                   3 points below and 5 above; no region over 80 %
+utilization        top's cells at the start of placement over its fences 54 %, a tile's cells over
+                   its core 52 %, each within 3 points below and 5 above; no region over 80 % once
+                   placed
 keep-outs          no top cell outside the regions or on a macro; no tile cell outside its core
 orientation        tiles and SRAMs in the places and orientations of the table above, never turned
                    by 90 degrees, and the two SRAMs of every pair with their pin edges facing
@@ -341,10 +342,14 @@ scan chains        one chain through every scan flop of a tile; four chains at t
                    from ``scan_in[k]`` to ``scan_out[k]`` through exactly one tile
 =================  ===================================================================================
 
-The tolerance on utilization covers two effects. Region boxes are rounded to
+The top's start figure is the netlist's standard-cell area, scan flops
+included, read from the regions stage before placement, over the fences that
+hold that logic. The open lanes take only the repeaters that placement adds,
+so they count in the placed figure, which the check prints, and in the
+ceiling for each region. Over every region, lanes included, the start figure
+is about 37 %, and the placed one was 53.9 % on the placement of the run
+record chip_place_1. The tolerance covers the rounding of region boxes to
 whole rows and sites, which moves a fence's start figure by up to 3 points
-either way, and the repair buffers that join the fences and fill the open
-lanes raise the whole (53.9 % on the placement of runs/chip_place_1.rst). The
-ceiling of 80 % for one region leaves the legaliser room, since the pin
+either way. The ceiling of 80 % for one region leaves the legaliser room, since the pin
 channels take the buffers behind their tie cells and the repeaters of the
 wires that pass through them, and reached 79 % on that placement.

@@ -148,6 +148,35 @@ if {$level eq "chip"} {
   read_lef $::env(CELL_LEF)
   read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 }
+# cell area of a DEF's components, from its COMPONENTS section, for the
+# standard cells whose masters are loaded
+proc start_cell_area {def} {
+  if {![file readable $def]} {
+    error "check: no start database $def"
+  }
+  set db [ord::get_db]
+  set area 0.0
+  set inside 0
+  set handle [open $def]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+      set inside 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+      set master [$db findMaster $name]
+      if {$master eq "NULL" || $master eq ""} {
+        error "check: no LEF for $name in $def"
+      }
+      if {[string match CORE* [$master getType]]} {
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      }
+    }
+  }
+  close $handle
+  return $area
+}
+
 read_def $def_file
 set block [ord::get_db_block]
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
@@ -403,6 +432,18 @@ if {$level eq "tile"} {
   result keep-outs [expr {$outside == 0}] "$outside cells outside the regions or on a macro"
 
   # utilization over the regions
+  # The start figure is the netlist's cell area before placement, read from
+  # the regions stage, over the fences that hold that logic. The open lanes in
+  # the corridors, channels and margins only take the repeaters that placement
+  # adds, so they join the placed figure and the ceiling per region.
+  set fence_area 0.0
+  foreach fence [$block getRegions] {
+    foreach box [$fence getBoundaries] {
+      set fence_area [expr {$fence_area + [area_um2 $box]}]
+    }
+  }
+  set start_area [start_cell_area $::env(CHECK_START_DEF)]
+  set start_share [expr {100.0 * $start_area / $fence_area}]
   set share [expr {100.0 * $cell_area / $region_area}]
   set fullest 0.0
   foreach name [lsort [array names room]] {
@@ -410,9 +451,10 @@ if {$level eq "tile"} {
     puts [format "region %-22s %9.0f um2 %5.1f %%" $name $room($name) $percent]
     set fullest [expr {max($fullest, $percent)}]
   }
-  result utilization [expr {$share >= $target(top_utilization) - $target(below) && $share <= $target(top_utilization) + $target(above) && $fullest <= $target(region_ceiling)}] \
-    [format "%.1f %% of %.0f um2 of regions, start target %.0f %%, fullest region %.1f %%" \
-      $share $region_area $target(top_utilization) $fullest]
+  puts [format "placed: %.1f %% of %.0f um2 of regions, lanes included" $share $region_area]
+  result utilization [expr {$start_share >= $target(top_utilization) - $target(below) && $start_share <= $target(top_utilization) + $target(above) && $fullest <= $target(region_ceiling)}] \
+    [format "start %.1f %% of %.0f um2 of fences, target %.0f %%, fullest region placed %.1f %%" \
+      $start_share $fence_area $target(top_utilization) $fullest]
 
   # pin sides: pads by interface, tiles' list pins outward and the rest
   # towards the cluster centre

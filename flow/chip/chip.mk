@@ -7,16 +7,17 @@ CHIP_SYNTH_RTL = $(filter-out rtl/tile/%,$(CHIP_RTL)) $(CHIP_TILE_BOX)
 CHIP_STAGES := $(CHIP_DIR)/synth/stages
 CHIP_REPORTS := $(CHIP_DIR)/reports
 CHIP_LOGS := $(CHIP_DIR)/logs
-CHIP_COMMON := flow/chip/settings.tcl $(PNR_HOOKS) $(TECH_LEF) $(CELL_LEF)
+CHIP_COMMON := flow/chip/settings.tcl $(CHIP_PNR_HOOKS) $(TECH_LEF) $(CELL_LEF)
 CHIP_PICTURE := $(CHIP_DIR)/sca_chip.png
 IO_LIB_SLOW := $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 OPENROAD := openroad -no_init -no_splash -exit
-CHIP_ENV = env TILE_LEF=$(abspath $(TILE_LEF)) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) CHIP_SDC=$(abspath $(CHIP_SDC))
+CHIP_ENV = env PNR_HOOKS=$(CHIP_PNR_HOOKS) TILE_LEF=$(abspath $(TILE_LEF)) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) CHIP_SDC=$(abspath $(CHIP_SDC))
 
-CHIP_TARGETS := synth-chip chip-floorplan chip-macros chip-regions chip-pdn chip-place \
+CHIP_TARGETS := synth-chip chip-floorplan chip-macros chip-regions chip-pdn chip-place chip-cts chip-route chip-finish \
   chip-picture check-floorplan check-floorplan-chip check-floorplan-tile check-floorplan-bad ci-chip
 .PHONY: $(CHIP_TARGETS)
 $(CHIP_TARGETS): THREADS = 4
+chip-route chip-finish: THREADS = 8
 
 # The tile is a black box here: its LEF places it and its Liberty, once the
 # tile flow writes one, times the paths into it. Synthesis reads a box made
@@ -55,12 +56,37 @@ chip-pdn: chip-regions
 	  "$(CHIP_DIR)/regions/sca_chip.odb flow/chip/pdn.tcl $(CHIP_COMMON)" \
 	  $(CHIP_ENV) $(PNR) flow/chip/pdn.tcl
 
-chip-place: chip-pdn
+# placement times the paths into the tiles by their slow view, so it waits
+# for the tile's views, which a clean build would otherwise not have yet
+chip-place: chip-pdn tile-views
 	@$(STAGE) chip-place $(CHIP_LOGS)/place.log \
 	  "$(CHIP_DIR)/place/sca_chip.odb $(CHIP_DIR)/place/sca_chip.def $(CHIP_DIR)/place/sca_chip.v" \
-	  "$(CHIP_DIR)/pdn/sca_chip.odb $(CHIP_SDC) flow/chip/place.tcl flow/chip/scan.tcl $(CHIP_COMMON)" \
+	  "$(CHIP_DIR)/pdn/sca_chip.odb $(TILE_DIR)/views/sca_tile_slow.lib $(CHIP_SDC) flow/chip/place.tcl flow/chip/scan.tcl flow/chip/fences.tcl flow/chip/modes.tcl constraints/sca_chip_shift.sdc constraints/sca_chip_capture.sdc $(CHIP_COMMON)" \
 	  $(CHIP_ENV) $(PNR) flow/chip/place.tcl
 	@grep -E '^(worst slack|tns|Design area|Total )|GRT-9011' $(CHIP_LOGS)/place.log || true
+
+chip-cts: chip-place
+	@$(STAGE) chip-cts $(CHIP_LOGS)/cts.log "$(CHIP_DIR)/cts/sca_chip.odb $(CHIP_DIR)/cts/sca_chip.def" \
+	  "$(CHIP_DIR)/place/sca_chip.odb $(CHIP_SDC) $(TILE_DIR)/views/sca_tile_fast.lib flow/chip/cts.tcl flow/chip/clocks.tcl \
+	  flow/chip/scan.tcl flow/chip/fences.tcl flow/chip/modes.tcl constraints/sca_chip_shift.sdc constraints/sca_chip_capture.sdc $(CHIP_COMMON)" \
+	  $(CHIP_ENV) $(PNR) flow/chip/cts.tcl
+	@grep -E '^(clock trunk|balance|cts):' $(CHIP_LOGS)/cts.log || true
+
+chip-route: chip-cts
+	@$(STAGE) chip-route $(CHIP_LOGS)/route.log "$(CHIP_DIR)/route/sca_chip.odb $(CHIP_DIR)/route/sca_chip.def" \
+	  "$(CHIP_DIR)/cts/sca_chip.odb $(CHIP_SDC) flow/chip/route.tcl flow/chip/clocks.tcl flow/chip/scan.tcl flow/chip/fences.tcl \
+	  flow/chip/modes.tcl constraints/sca_chip_shift.sdc constraints/sca_chip_capture.sdc $(CHIP_COMMON)" \
+	  $(CHIP_ENV) $(PNR) flow/chip/route.tcl
+	@grep -E '^(route|global|repair):' $(CHIP_LOGS)/route.log || true
+
+# final database, DEF, netlists and parasitics
+chip-finish: chip-route
+	@$(STAGE) chip-finish $(CHIP_LOGS)/finish.log \
+	  "$(CHIP_DIR)/final/sca_chip.odb $(CHIP_DIR)/final/sca_chip.def $(CHIP_DIR)/final/sca_chip.v $(CHIP_DIR)/final/sca_chip.spef" \
+	  "$(CHIP_DIR)/route/sca_chip.odb $(CHIP_SDC) flow/chip/finish.tcl flow/chip/modes.tcl \
+	  constraints/sca_chip_shift.sdc constraints/sca_chip_capture.sdc $(CHIP_COMMON)" \
+	  $(CHIP_ENV) $(PNR) flow/chip/finish.tcl
+	@grep -E '^finish:' $(CHIP_LOGS)/finish.log || true
 
 # save_image writes nothing in the offscreen GUI, so the picture is drawn
 # without it
@@ -69,7 +95,8 @@ chip-picture: chip-place
 	@echo "chip-picture: $(CHIP_PICTURE)"
 
 check-floorplan-chip: chip-place
-	$(CHIP_ENV) CHECK_LEVEL=chip CHECK_DEF=$(CHIP_DIR)/place/sca_chip.def $(OPENROAD) scripts/check_floorplan.tcl
+	$(CHIP_ENV) CHECK_LEVEL=chip CHECK_DEF=$(CHIP_DIR)/place/sca_chip.def \
+	  CHECK_START_DEF=$(CHIP_DIR)/regions/sca_chip.def $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-tile: tile-place
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE_PLACE).def $(OPENROAD) scripts/check_floorplan.tcl
@@ -80,7 +107,7 @@ check-floorplan: check-floorplan-tile check-floorplan-chip
 # on exactly those two counts.
 check-floorplan-bad: chip-place
 	@if $(CHIP_ENV) CHECK_LEVEL=chip CHECK_DEF=$(CHIP_DIR)/place/sca_chip.def \
-	  CHECK_EDIT=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  CHECK_START_DEF=$(CHIP_DIR)/regions/sca_chip.def CHECK_EDIT=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CHIP_LOGS)/check_bad.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
 	@grep -q '^check orientation  *FAIL' $(CHIP_LOGS)/check_bad.log

@@ -31,7 +31,8 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
-make_tracks TopMetal1
+make_tracks TopMetal1 -x_offset $topmetal1_pitch_half -x_pitch $topmetal1_pitch -y_offset $topmetal1_pitch_half \
+  -y_pitch $topmetal1_pitch
 make_tracks TopMetal2
 
 # supplies

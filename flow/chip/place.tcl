@@ -12,9 +12,13 @@ read_sdc $sdc
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
 
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] fences.tcl]
 
 # The forwarded clock leaves through an output pad into the board load, as its
 # data do. Ideal clocks see neither pad, so until the tree is built
@@ -24,33 +28,6 @@ set forward_pad [[pad_of_port $block host_out_clk] getName]
 set forward_arc [get_timing_edges -from [get_pins $forward_pad/c2p] -to [get_pins $forward_pad/pad]]
 estimate_parasitics -placement
 set_clock_latency [get_property $forward_arc delay_max_rise] [get_clocks host_out_clk]
-
-# cells that repair puts inside a fence belong to it, or legalisation
-# would carry them out to the nearest open region; trunk_end holds the
-# tiles' reset synchronizer alone, and the channel lanes beside it take the
-# repeaters that pass
-proc adopt_into_fences {} {
-  set count 0
-  foreach region [$::block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    if {[$group getName] eq "trunk_end"} {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      foreach inst [$::block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
-          continue
-        }
-        lassign [$inst getLocation] x y
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-          incr count
-        }
-      }
-    }
-  }
-  puts "cells taken into fences: $count"
-}
 
 # global placement, then the scan chains by location
 global_placement -density $place_density -random_seed $place_seed

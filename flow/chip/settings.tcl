@@ -34,12 +34,20 @@ set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/IHP_rcx_patterns.rules
+# capacitance of the nominal extraction at each corner
+array set capacitance_scale {slow 1.12 fast 0.88}
 
 # design inputs
 set tile_master sca_tile
 set tile_lef [setting TILE_LEF [file join $root build sca_tile views sca_tile.lef]]
 set tile_lib [setting TILE_LIB [file join $root build sca_tile views sca_tile_slow.lib]]
+set tile_lib_fast [setting TILE_LIB_FAST [file join $root build sca_tile views sca_tile_fast.lib]]
 set netlist [setting CHIP_NETLIST [file join $build synth sca_chip.v]]
 set sdc [setting CHIP_SDC [file join $root constraints sca_chip_func.sdc]]
 
@@ -69,6 +77,10 @@ set site_width 0.48
 set row_height 3.78
 set track_pitch_x 0.48
 set track_pitch_y 0.42
+# The technology LEF gives TopMetal1 a pitch of 2.28 um, closer than its
+# width and spacing of 1.64 um each allow, so its tracks take 3.28 um.
+set topmetal1_pitch 3.28
+set topmetal1_pitch_half 1.64
 
 # pad order along each side, from the west or the south end. A supply kind
 # stands for one supply pad, any other entry is a port pattern.
@@ -256,7 +268,10 @@ set ring_spacing 5.0
 set ring_offset 4.0
 set strap_width 6.0
 set strap_pitch 80.0
-set strap_offset 20.0
+# The two straps of a pitch stand either side of each tile channel, so that
+# neither they nor their via stacks down to the rails take its tracks.
+set strap_offset_x [expr {fmod($centre_x - $strap_pitch / 4.0, $strap_pitch / 2.0) + $strap_pitch / 2.0}]
+set strap_offset_y [expr {fmod($centre_y - $strap_pitch / 4.0, $strap_pitch / 2.0) + $strap_pitch / 2.0}]
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 6.0
@@ -267,4 +282,46 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_fill_* sg1
 set place_density 0.62
 set place_seed 3
 set signal_layers Metal2-TopMetal2
-set clock_layers Metal4-TopMetal2
+# clock nets on the top metals, the trunk with them, which the routing
+# layers of single nets cannot otherwise ask for
+set clock_layers TopMetal1-TopMetal2
+
+# clock tree
+set corners {slow fast}
+set modes {func shift capture}
+set run_gate u_clock_root.u_gate_run.u_cell
+set host_clock_mux u_clock_root.u_host_clock_mux.u_cell
+set clock_gate_master sg13g2_slgcp_1
+set trunk_buffer sg13g2_buf_16
+set trunk_step 400.0
+set trunk_rule clock_trunk
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_max_skew 0.3
+set skew_limit 0.8
+set insertion_limit 5.9
+set balance_cells {sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd1_1 0.15}
+set tile_balance_cells {sg13g2_buf_4 0.06}
+
+# repair after the tree
+set setup_margin 0.3
+set hold_margin 0.1
+set hold_setup_margin 0.1
+
+# routing
+set route_threads 8
+set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0}
+set route_setup_margin 0.2
+# the SRAMs' inputs allow 0.6 ns of slew, which the extracted wires exceed
+# where the estimate met it narrowly
+set slew_margin 20
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set diode_reach 100.0
+
+# repair on the extracted layout
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,140 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+set_thread_count $threads
+
+define_corners {*}$corners
+foreach lib [concat $slow_libs [list $tile_lib]] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs [list $tile_lib_fast]] {
+  read_liberty -corner fast $lib
+}
+read_db $build/place/$design.odb
+read_sdc $sdc
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# root gate beside the clk pad
+set pad_pin [[[pad_of_port $block clk] findITerm p2c] getBBox]
+set pad_x [expr {([$pad_pin xMin] + [$pad_pin xMax]) / 2.0 / $dbu}]
+set gate_x [expr {floor(($pad_x - $core_llx) / $site_width) * $site_width + $core_llx}]
+place_inst -name $run_gate -location [list $gate_x $core_lly] -status FIRM
+
+# The ungated branch leaves the pad through a buffer of its own. The pad's
+# net keeps that buffer, the root gate and the host clock multiplexer, whose
+# tree is short beside the core's, as the capture mode expects.
+set pad_net [[[$block findInst $run_gate] findITerm CLK] getNet]
+set free_loads {}
+foreach iterm [$pad_net getITerms] {
+  if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ni [list $run_gate $host_clock_mux]} {
+    lappend free_loads $iterm
+  }
+}
+insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [lmap iterm $free_loads { iterm_name $iterm }]] \
+  -location [list [expr {$gate_x + 20.0}] $core_lly] -buffer_name clock_free -net_name clock_free
+set free_net [[lindex $free_loads 0] getNet]
+set free_root [driver_of $free_net]
+join_region $free_root
+
+# trunk: beside the gate, east along the band end to the margin lane, north
+# to the tile channel and east along it to the cluster centre
+set lane_x [expr {([lindex $region(margin_west) 0] + [lindex $region(margin_west) 2]) / 2.0}]
+set trunk_y [expr {$core_lly + $centre_y}]
+set trunk_end_x [expr {$core_llx + $centre_x - $row_halo - 10.0}]
+set trunk_path [list [list [expr {$gate_x + 10.0}] $core_lly] [list $lane_x $core_lly] \
+  [list $lane_x $trunk_y] [list $trunk_end_x $trunk_y]]
+
+create_ndr -name $trunk_rule -width *2 -spacing *2
+set driver [$block findInst $run_gate]
+set trunk_buffers {}
+foreach point [path_points $trunk_path $trunk_step] {
+  set trunk_net [output_net $driver]
+  insert_buffer -buffer_cell $trunk_buffer -net [$trunk_net getName] -location $point \
+    -buffer_name clock_trunk -net_name clock_trunk
+  set driver [buffer_after $trunk_net $driver]
+  join_region $driver
+  lappend trunk_buffers [$driver getName]
+}
+set trunk_net [output_net $driver]
+foreach name $trunk_buffers {
+  assign_ndr -ndr $trunk_rule -net [[[[$block findInst $name] findITerm A] getNet] getName]
+}
+set_dont_touch [get_cells $trunk_buffers]
+puts "clock trunk: [llength $trunk_buffers] repeaters to [$trunk_net getName]"
+detailed_placement
+
+# Trees behind the gates come first, so that the trees above them see the
+# time behind each gate as the insertion delay of a sink.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_master && [$inst getName] ne $run_gate} {
+    lappend gate_nets [[output_net $inst] getName]
+  }
+}
+set top_nets [list [$trunk_net getName] [$free_net getName] [[output_net [$block findInst $host_clock_mux]] getName]]
+foreach nets [list $gate_nets $top_nets] {
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_skew $cts_max_skew -apply_ndr root_only -clk_nets $nets
+}
+
+# constraints with the tree in place
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The ungated branch has no trunk, so it is delayed at its root to the
+# arrival of the gated registers.
+set gated [register_arrival $trunk_net]
+lassign [delay_branch [$free_root getName]/A [list register_arrival $free_net] $gated \
+  [list [expr {$gate_x + 20.0}] [expr {$core_lly + 4.0}]] $balance_cells] count free
+puts [format "balance: gated %.3f ns, ungated %.3f ns after %d cells" $gated $free $count]
+detailed_placement
+estimate_parasitics -placement
+report_clock_balance $trunk_net $free_net
+
+# repair in every mode at the slow and fast corners
+load_modes
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+report_scenes setup
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+report_scenes hold
+
+# The scan inputs reach the first host flop of each chain under a bound of
+# one core period in func, and need more delay for hold in the test modes
+# than that bound leaves above the setup margin.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+report_scenes hold
+adopt_into_fences
+detailed_placement
+check_placement -verbose
+
+# reports
+set reports $build/reports
+file mkdir $reports
+estimate_parasitics -placement
+foreach corner $corners {
+  report_clock_latency -corner $corner -include_internal_latency -digits 3
+}
+report_scenes cts
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 3 > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.txt
+report_design_area
+
+file mkdir $build/cts
+write_db $build/cts/$design.odb
+write_def $build/cts/$design.def

@@ -1,0 +1,49 @@
+# Every mode is timed at both corners: func in the scenes of the corners,
+# each test mode in scenes of its own, so that repair sees them all.
+proc load_modes {} {
+  global modes root slow_libs fast_libs tile_lib tile_lib_fast
+  set_mode [lindex $modes 0]
+  read_sdc $::sdc
+  set_propagated_clock [all_clocks]
+  foreach mode [lrange $modes 1 end] {
+    read_sdc -mode $mode [file join $root constraints sca_chip_$mode.sdc]
+    define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs [list $tile_lib]]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs [list $tile_lib_fast]]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $modes 0]
+}
+
+proc scene_of {mode corner} {
+  return [expr {$mode eq [lindex $::modes 0] ? $corner : "${mode}_$corner"}]
+}
+
+# Extraction takes the kit's nominal rules, and each corner scales their
+# capacitance by the spread of the kit's other rule sets, as sign-off does.
+proc read_extracted {base} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $base.spef
+  set source [open $base.spef]
+  set nominal [read $source]
+  close $source
+  foreach corner $::corners {
+    set scaled [open ${base}_$corner.spef w]
+    puts -nonewline $scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $::capacitance_scale($corner) PF"] $nominal]
+    close $scaled
+    foreach mode $::modes {
+      read_spef -corner [scene_of $mode $corner] ${base}_$corner.spef
+    }
+  }
+}
+
+proc report_scenes {stage} {
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set scene [scene_of $mode $corner]
+      puts [format "%s: %s %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $stage $mode $corner \
+        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+        [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+    }
+  }
+}
