@@ -51,7 +51,7 @@ include scripts/timing_checks.mk
 include scripts/checks.mk
 include scripts/sim_checks.mk
 
-.PHONY: help ci clean model-test docs bench-tile bench-chip early-chip
+.PHONY: help ci clean model-test docs bench-tile bench-chip early-chip signoff signoff-tile signoff-chip
 help:
 	@echo "targets: synth-tile tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-views"
 	@echo "         signoff-tile-layout ci-flow eq-tile early-tile ci clean"
@@ -82,6 +82,23 @@ bench-chip:
 # on the scan outputs has a path to match
 early-chip: chip-place
 	signoff run signoff/sca_chip.toml --early $(CHIP_DIR)/place/sca_chip.def
+
+# every level from a clean checkout to GDS, then the sign-off command at each
+# level and the project's own checks; each runs even when another fails
+SIGNOFF_CHECKS := signoff-tile signoff-chip check-floorplan flat-timing-chip clock-insertion-chip \
+  current-density-tile current-density-chip scan-shift power-ratio gating-share \
+  reset-xcheck-netlist flat-timing-bad clock-insertion-bad current-density-bad scan-shift-bad \
+  power-ratio-bad reset-xcheck-bad gating-share-bad
+
+signoff:
+	$(MAKE) tile-finish tile-views tile-abstract chip-finish
+	scripts/run_checks.sh $(SIGNOFF_CHECKS)
+
+signoff-tile: tile-finish tile-views
+	signoff run signoff/sca_tile.toml --out $(BUILD)/sca_tile/so_full
+
+signoff-chip: chip-finish
+	signoff run signoff/sca_chip.toml --out $(BUILD)/signoff/sca_chip
 
 clean:
 	rm -rf $(BUILD)/sca_tile $(BUILD)/sca_chip

@@ -71,4 +71,5 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "sca_tile"
 lef = "build/sca_tile/views/sca_tile.lef"
 gds = "build/sca_tile/final/sca_tile.gds"
+report = "build/sca_tile/so_full/report.json"
 lib = { slow = "build/sca_tile/views/sca_tile_slow.lib", typical = "build/sca_tile/views/sca_tile_typ.lib", fast = "build/sca_tile/views/sca_tile_fast.lib" }
