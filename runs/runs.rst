@@ -67,7 +67,7 @@ area without filler cells.
      - not routed
      - 302,932
    * - chip_place_1, pipelined link and list paths, regional resets, new regions
-     - e1589b5, uncommitted RTL and flow changes
+     - e11a548
      - chip, placed, trial global route
      - 0.430
      - 0.000
@@ -75,3 +75,12 @@ area without filler cells.
      - 0
      - not routed
      - 339,984
+   * - chip_route_1, clock trunk, repair on extracted parasitics
+     - 58ec069 and the fill changes after it
+     - chip, routed and extracted by the flow, no sign-off run
+     - 0.060
+     - 0.000
+     - 0.062
+     - 0
+     - 0 markers
+     - 293,838
