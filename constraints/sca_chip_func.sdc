@@ -45,6 +45,13 @@ set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 # path through the core clock tree and a 10 pF output pad cannot meet one
 # functional cycle, so only their hold is kept here.
 set_false_path -setup -to [get_ports {scan_out[*]}]
+# A chain input that starts on a host-domain flop reaches only that flop's
+# scan input, which scan_en holds unselected in func. Such paths are
+# bounded to 20 ns, as the reset pins are, in place of the one core period
+# of the crossings below, so that the hold delay that the test modes need
+# in front of the flop fits. Their hold in func stays untimed, as for the
+# crossings, and chains that start on a core flop keep their cycle.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {scan_in[*]}] -to [get_clocks host_in_clk]
 
 # clk and host_in_clk
 # The domains meet only at two-flop synchronizers: the Gray-coded FIFO

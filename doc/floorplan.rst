@@ -276,13 +276,37 @@ SRAM clock pins no later than their capture registers. The tree itself is built
 at the clock tree step, which takes the trunk's buffers as placed and builds
 the branches below them.
 
+The root gate stands in the first row of the west band end beside the pad,
+and the eight trunk repeaters (sg13g2_buf_16) stand every 400 um from beside
+the gate to the cluster centre. Every clock net is routed on TopMetal1 and
+TopMetal2, so the trunk's north leg takes TopMetal1 and its east leg
+TopMetal2. The trees behind the clock gates are built first, so that the
+trees above them count the time behind each gate as a sink's insertion
+delay, and the tiles' clock pins count the tile's own tree as their views
+give it. The ungated branch leaves the pad through a buffer of its own and
+has no trunk, so delay cells at its root bring it to the arrival of the
+gated registers. On the global routes the branches to the banks come out
+slower than their estimates while the tiles' pins beside the trunk's end do
+not, so each tile's pin gets buffers until its registers arrive with the
+top's. The test multiplexer takes ``clk`` from the pad's net through delay
+cells, which bring the host domain in the test modes to the core's
+arrival.
+
+After routing, ``clk`` reaches the registers and SRAM clock pins between
+4.48 and 5.22 ns at the slow corner and between 1.75 and 1.94 ns at the
+fast corner, tiles included by their views, and ``host_in_clk`` reaches the
+host domain's registers between 2.46 and 2.64 ns at the slow corner.
+
 Power grid
 ----------
 
 Core power enters from the eight VDD and eight VSS pads into a ring on
 TopMetal1 and TopMetal2, 10 um wide per net with 5 um between the nets,
 4 um outside the core. A mesh of 6 um straps every 80 um on TopMetal1
-(vertical) and TopMetal2 (horizontal) spans the core and joins the ring. The
+(vertical) and TopMetal2 (horizontal) spans the core and joins the ring.
+The two straps of each pitch stand either side of the tile channels, so
+that neither the straps nor their via stacks down to the rails take the
+channels' tracks. The
 standard cell rails on Metal1 join the TopMetal1 straps through via stacks.
 Over each tile the TopMetal1 straps cross the tile's Metal5 straps and join
 them through TopVia1. Over each SRAM a macro grid of 2 um Metal5 straps every

@@ -202,3 +202,16 @@ The output pad falls about 0.9 ns faster than it rises into the board load,
 so a falling data bit can reach its pin before the rising forwarded clock.
 Hold at the host outputs is therefore settled after the tree is built, by
 delay in front of the data pads, which their setup margin allows.
+
+The chip's layout scripts repair every mode at both corners in one session,
+each test mode with scenes of its own, and repair the routed chip once more
+on its extracted parasitics before its last detailed route.
+
+In the test modes ``clk`` reaches the host domain through delay cells in
+front of the test multiplexer, at about the core's arrival, because
+sign-off holds the registers at the ports to the mean arrival of all of a
+clock's registers. The tester's inputs then need hold delay in front of the
+host registers that take them, up to about 3.5 ns at the slow corner. The
+host inputs have room for it in func. The scan inputs of chains that start
+on a host-domain flop would not under the bound of one core period that
+covers the crossings, so they take the 20 ns bound of the reset pins.

@@ -6,6 +6,11 @@ synth = "build/sca_chip/synth/sca_chip.v"
 def = "build/sca_chip/final/sca_chip.def"
 gds = "build/sca_chip/final/sca_chip.gds"
 
+# the DEF names the kit's pads and bond pads, whose views come after the cells'
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
@@ -73,3 +78,19 @@ lef = "build/sca_tile/views/sca_tile.lef"
 gds = "build/sca_tile/final/sca_tile.gds"
 report = "build/sca_tile/so_full/report.json"
 lib = { slow = "build/sca_tile/views/sca_tile_slow.lib", typical = "build/sca_tile/views/sca_tile_typ.lib", fast = "build/sca_tile/views/sca_tile_fast.lib" }
+
+[[timing.macro_pin]]
+name = ["u_pad_ring.g_host_out_data*.u_pad.g_strong.u_cell/pad", "u_pad_ring.u_host_out_*.g_strong.u_cell/pad",
+  "u_pad_ring.g_scan*.u_scan_out.g_normal.u_cell/pad"]
+reason = "the output pads drive the specification's 10 pF board load, over their Liberty limits of 2.1 and 2.6 pF and 1.2 ns of slew, and within the range of their delay tables"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four chains are stitched after the first global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where each chain steps from the host clock to the core clock, as the specification's scan plan places them"

@@ -13,7 +13,7 @@ IO_LIB_SLOW := $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 OPENROAD := openroad -no_init -no_splash -exit
 CHIP_ENV = env PNR_HOOKS=$(CHIP_PNR_HOOKS) TILE_LEF=$(abspath $(TILE_LEF)) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) CHIP_SDC=$(abspath $(CHIP_SDC))
 
-CHIP_TARGETS := synth-chip chip-floorplan chip-macros chip-regions chip-pdn chip-place chip-cts chip-route chip-finish \
+CHIP_TARGETS := synth-chip chip-floorplan chip-macros chip-regions chip-pdn chip-place chip-cts chip-route chip-finish chip-gds \
   chip-picture check-floorplan check-floorplan-chip check-floorplan-tile check-floorplan-bad ci-chip
 .PHONY: $(CHIP_TARGETS)
 $(CHIP_TARGETS): THREADS = 4
@@ -88,10 +88,41 @@ chip-finish: chip-route
 	  $(CHIP_ENV) $(PNR) flow/chip/finish.tcl
 	@grep -E '^finish:' $(CHIP_LOGS)/finish.log || true
 
+# GDS: the routed DEF with the kit's layouts and the tile's, Activ and
+# GatPoly fill of our own, the kit's seal ring and metal fill, and more
+# Metal1 and Metal2 fill in the gaps that the kit's leaves
+CHIP_FINAL := $(CHIP_DIR)/final/sca_chip
+CHIP_LEFS = $(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/sg13g2_io.lef $(SRAM_LEF) $(PLATFORM)/lef/bondpad_70x70.lef \
+  $(abspath $(TILE_LEF))
+CHIP_CELL_GDS = $(CELL_GDS) $(IO_DIR)/gds/sg13g2_io.gds $(SRAM_DIR)/gds/$(SRAM).gds $(PLATFORM)/gds/bondpad_70x70.gds
+CHIP_FILL_INSET := $(shell sed -n 's/^set fill_inset //p' flow/chip/settings.tcl)
+CHIP_FILL_CLEARANCE := $(shell sed -n 's/^set fill_clearance //p' flow/chip/settings.tcl)
+KIT_SCRIPTS := $(KIT)/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout klayout -n sg13g2 -zz
+
+chip-gds: chip-finish tile-finish
+	@$(STAGE) chip-gds-merge $(CHIP_LOGS)/gds_merge.log "$(CHIP_FINAL)_merged.gds" \
+	  "$(CHIP_FINAL).def flow/chip/gds.py flow/chip/settings.tcl $(CHIP_LEFS) $(LAYER_MAP) $(CHIP_CELL_GDS) $(TILE_FINAL).gds" \
+	  $(KLAYOUT) -r flow/chip/gds.py -rd design=$(CHIP_FINAL).def -rd lefs="$(CHIP_LEFS)" -rd layers=$(LAYER_MAP) \
+	  -rd cells="$(CHIP_CELL_GDS)" -rd block=$(TILE_FINAL).gds -rd inset=$(CHIP_FILL_INSET) \
+	  -rd clearance=$(CHIP_FILL_CLEARANCE) -rd out=$(CHIP_FINAL)_merged.gds
+	@grep '^gds:' $(CHIP_LOGS)/gds_merge.log
+	@side=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(CHIP_FINAL).def); \
+	  $(STAGE) chip-gds-seal $(CHIP_LOGS)/gds_seal.log "$(CHIP_FINAL)_sealed.gds" "$(CHIP_FINAL)_merged.gds" \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
+	  -rd input=$(CHIP_FINAL)_merged.gds -rd output=$(CHIP_FINAL)_sealed.gds
+	@$(STAGE) chip-gds-fill $(CHIP_LOGS)/gds_fill.log "$(CHIP_FINAL)_filled.gds" "$(CHIP_FINAL)_sealed.gds" \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_FINAL)_filled.gds -rd no_activ \
+	  $(CHIP_FINAL)_sealed.gds
+	@$(STAGE) chip-gds-metal $(CHIP_LOGS)/gds_metal.log "$(CHIP_FINAL).gds" \
+	  "$(CHIP_FINAL)_filled.gds flow/chip/metal_fill.py flow/chip/settings.tcl" \
+	  $(KLAYOUT) -r flow/chip/metal_fill.py -rd gds=$(CHIP_FINAL)_filled.gds -rd layers="8 10" \
+	  -rd inset=$(CHIP_FILL_INSET) -rd out=$(CHIP_FINAL).gds
+
 # save_image writes nothing in the offscreen GUI, so the picture is drawn
 # without it
-chip-picture: chip-place
-	$(CHIP_ENV) PICTURE_FILE=$(abspath $(CHIP_PICTURE)) $(filter-out -gui,$(PICTURE)) flow/chip/picture.tcl
+chip-picture: chip-finish
+	$(CHIP_ENV) PICTURE_STAGE=final PICTURE_FILE=$(abspath $(CHIP_PICTURE)) $(filter-out -gui,$(PICTURE)) flow/chip/picture.tcl
 	@echo "chip-picture: $(CHIP_PICTURE)"
 
 check-floorplan-chip: chip-place

@@ -115,14 +115,15 @@ proc report_clock_balance {args} {
   }
 }
 
-# the delay from a block's clock pin to its registers, as its timing view
-# gives it for a rising edge of the given slew
-proc view_insertion {lib slew} {
+# the delay from a block's clock pin to its earliest or latest register,
+# as its timing view gives it for a rising edge of the given slew
+proc view_insertion {lib slew side} {
   set handle [open $lib]
   set text [read $handle]
   close $handle
-  if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
-    error "$lib has no max_clock_tree_path"
+  set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}]
+  if {![regexp $pattern $text -> template values]} {
+    error "$lib has no ${side}_clock_tree_path"
   }
   set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
   regexp $pattern $text -> index
@@ -187,10 +188,11 @@ proc free_root {} {
   error "no root buffer of the ungated branch"
 }
 
-# arrival at a tile's registers, its clock pin and its own tree by the view
+# arrival at a tile's earliest registers, its clock pin and its own tree
+# by the view
 proc tile_arrival {name} {
   set pin [get_pins $name/clk]
-  return [expr {[get_property $pin arrival_max_rise] + [view_insertion $::tile_lib [get_property $pin slew_max_rise]]}]
+  return [expr {[get_property $pin arrival_max_rise] + [view_insertion $::tile_lib [get_property $pin slew_max_rise] min]}]
 }
 
 proc location_um {inst} {

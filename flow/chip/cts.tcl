@@ -31,8 +31,7 @@ set gate_x [expr {floor(($pad_x - $core_llx) / $site_width) * $site_width + $cor
 place_inst -name $run_gate -location [list $gate_x $core_lly] -status FIRM
 
 # The ungated branch leaves the pad through a buffer of its own. The pad's
-# net keeps that buffer, the root gate and the host clock multiplexer, whose
-# tree is short beside the core's, as the capture mode expects.
+# net keeps that buffer, the root gate and the host clock multiplexer.
 set pad_net [[[$block findInst $run_gate] findITerm CLK] getNet]
 set free_loads {}
 foreach iterm [$pad_net getITerms] {
@@ -104,10 +103,23 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_balance $trunk_net $free_net
 
-# repair in every mode at the slow and fast corners
+# In the test modes the multiplexer puts clk on the host tree, which is
+# delayed in front of the multiplexer to the core's arrival: sign-off holds
+# the registers at the ports to the mean arrival of all of clk's registers,
+# and the paths between the domains then need no hold cells.
 load_modes
+set_mode capture
 estimate_parasitics -placement
-repair_design
+set host_net [output_net [$block findInst $host_clock_mux]]
+lassign [delay_branch $host_clock_mux/A1 [list register_arrival $host_net] $gated \
+  [location_um [$block findInst $host_clock_mux]] $balance_cells] count host
+puts [format "balance: core %.3f ns, host domain in the test modes %.3f ns after %d cells" $gated $host $count]
+set_mode func
+detailed_placement
+
+# repair in every mode at the slow and fast corners
+estimate_parasitics -placement
+repair_design_free
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 report_scenes setup
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

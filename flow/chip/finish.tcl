@@ -10,6 +10,7 @@ foreach lib [concat $fast_libs [list $tile_lib_fast]] {
   read_liberty -corner fast $lib
 }
 read_db $build/route/$design.odb
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 
 # final files, written ahead of extraction, which drops the router's patches

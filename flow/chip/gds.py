@@ -4,7 +4,7 @@ import tempfile
 
 import pya
 
-# design, lefs, layers, cells, block, out and the fill figures are set by klayout -rd
+# design, lefs, layers, cells, block, out, inset and clearance are set by klayout -rd
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.lef_files = lefs.split()
@@ -51,7 +51,7 @@ if missing:
 # bars of GatPoly that pass its edges by 0.2 um, as a dummy device would.
 # Larger units go first, and smaller ones fill what they leave.
 dbu = layout.dbu
-inside = pya.Region(top.bbox()).sized(int(float(seal) / dbu))
+inside = pya.Region(top.bbox()).sized(int(-float(inset) / dbu))
 outlines = pya.Region()
 for inst in top.each_inst():
     outlines.insert(inst.bbox())

@@ -21,12 +21,25 @@ proc scene_of {mode corner} {
 
 # Extraction takes the kit's nominal rules, and each corner scales their
 # capacitance by the spread of the kit's other rule sets, as sign-off does.
+# The nets from the ports to the pads have no wire, but this extraction
+# counts the pad's pin shapes as 1.5 pF of it, which sign-off's gives none
+# and which would slow every input by a nanosecond at the slow corner. Those
+# nets are left out.
 proc read_extracted {base} {
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $base.spef
   set source [open $base.spef]
   set nominal [read $source]
   close $source
+  set ports {}
+  foreach bterm [$::block getBTerms] {
+    dict set ports [[$bterm getNet] getName] 1
+  }
+  foreach {line id name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $nominal] {
+    if {[dict exists $ports $name]} {
+      regsub "\n\\*D_NET \\*$id .*?\n\\*END\n" $nominal "\n" nominal
+    }
+  }
   foreach corner $::corners {
     set scaled [open ${base}_$corner.spef w]
     puts -nonewline $scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $::capacitance_scale($corner) PF"] $nominal]

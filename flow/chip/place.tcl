@@ -36,7 +36,7 @@ global_connect
 
 # repair and legalisation
 estimate_parasitics -placement
-repair_design
+repair_design_free
 adopt_into_fences
 detailed_placement
 check_placement -verbose

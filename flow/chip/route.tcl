@@ -66,9 +66,10 @@ report_scenes global
 
 # On the global routes the clock branches to the banks come out slower
 # than their estimates, and the tiles' pins beside the trunk's end are
-# early. Each tile's pin gets buffers until its registers, by the delay of
-# the tile's own tree that the view gives, arrive with the top's registers
-# behind the trunk. The buffers keep the pin's edge sharp.
+# early. Each tile's pin gets buffers until its earliest registers, by the
+# delay of the tile's own tree that the view gives, arrive with the mean of
+# the top's registers behind the trunk. The buffers keep the pin's edge
+# sharp.
 global_route -start_incremental
 set gated [register_arrival [trunk_end_net]]
 foreach inst [$block getInsts] {
@@ -84,7 +85,7 @@ estimate_parasitics -global_routing
 
 # repair on global routes
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design_free -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
@@ -95,11 +96,13 @@ puts "route: [count_overflow $reports/route_congestion_repair.rpt] gcell edges o
 estimate_parasitics -global_routing
 report_scenes repair
 
-# The tile's abstract carries no antenna figures, so its inputs and the
-# gates that it drives are guarded by a diode each. A diode stands on the
-# pin and is legalised to the nearest row that its net may use; where that
-# row is far, as beside the corridor lanes full of repeaters, it goes
-# beside the net's driver instead, the last repeater before the pin.
+# The tile's abstract carries no gate areas, so its inputs are guarded by a
+# diode each. Its wires inside count for every gate of the top on the same
+# net, which sign-off's check reads from the abstract and the router's does
+# not, so each of those gates gets a diode too. A diode stands on its pin
+# and is legalised to the nearest row that its net may use; where that row
+# is far, as beside the corridor lanes full of repeaters, it goes beside
+# the net's driver instead, the last repeater before the pin.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set guarded {}
 foreach inst [$block getInsts] {
@@ -114,11 +117,12 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
       lappend guarded [list $net [$box xCenter] [$box yCenter]]
-      continue
     }
     foreach load [$net getITerms] {
       set cell [$load getInst]
-      if {[$load isInputSignal] && ![[$cell getMaster] isBlock] && ![[$cell getMaster] isPad]} {
+      set key "[$net getName] [$cell getName]"
+      if {[$load isInputSignal] && ![[$cell getMaster] isBlock] && ![[$cell getMaster] isPad] && ![info exists seen($key)]} {
+        set seen($key) 1
         lassign [$cell getLocation] x y
         lappend guarded [list $net $x $y]
       }
@@ -206,16 +210,16 @@ proc cure_antennas {stage} {
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 cure_antennas route
 
-# The estimates miss the bond pads' wire, about 1.6 pF on each port's net,
-# which slows the inputs by a nanosecond at the slow corner, so the layout
-# is repaired once more on its extracted parasitics. Extraction drops the
-# router's patches, which the detailed route after the repair makes again.
+# The layout is repaired once more on its extracted parasitics, which stray
+# from the estimates most on the paths that hold cells have filled to
+# their setup margin. Extraction drops the router's patches, which the
+# detailed route after the repair makes again.
 file mkdir $build/route
 read_extracted $build/route/$design
 report_scenes extracted
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design_free
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 adopt_into_fences

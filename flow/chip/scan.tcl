@@ -196,3 +196,13 @@ proc stitch_chains {} {
     stitch_chain $chain $host $core $tile_inst($chain)
   }
 }
+
+# The test inputs are constant in every mode, so their nets carry no slew
+# and repair would leave them as they are; they are freed while the design
+# is repaired.
+proc repair_design_free {args} {
+  set ports [get_ports {test_mode scan_en}]
+  unset_case_analysis $ports
+  repair_design {*}$args
+  set_case_analysis 0 $ports
+}

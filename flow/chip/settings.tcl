@@ -325,3 +325,7 @@ set diode_reach 100.0
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# GDS fill, from the die's edge past the seal ring, and clear of every cell
+set fill_inset 38.0
+set fill_clearance 1.5
