@@ -1,91 +1,138 @@
 Chip route 1
 ============
 
-The chip was taken from placement through the clock tree, routing, repair on
-extracted parasitics and the GDS merge (``make chip-finish``), with the tile
-of the whole tile sign-off run of commit 10f3d8d as a hardened block. Timing
-comes from the flow's own extraction with the kit's rules, scaled as sign-off
-scales them (capacitance times 1.12 at the slow corner and 0.88 at the fast
-one). The chip's whole sign-off run was not made in this round.
+The chip was taken from placement to GDS (``make chip-gds``): clock tree,
+global and detailed routing, a repair on the extracted layout, extraction,
+timing in func, shift and capture at the slow and fast corners, and the GDS
+with seal ring and fill. The tile came from tile_route_1, rebuilt on the
+platform's LEFs with the same figures.
 
-Clock tree
-----------
+Technology LEF
+--------------
 
-The root gate ``run`` stands in the west band end beside the clk pad. A trunk
-of eight sg13g2_buf_16 repeaters, about 400 um apart, runs east to the west
-margin lane, north to the tile channel and east to the cluster centre, with a
-rule of twice the width and spacing on every segment. The trees behind each
-clock gate were built first, so that the trees above count the time behind
-each gate as insertion, with the tiles' insertion taken from their views. The
-ungated branch (packet engine, sweep control, the core sides of the host
-FIFOs) starts behind two delay cells, to meet the gated arrival.
+The flows read the kit's technology LEF, whose TopVia rules are named
+viaTop1Array and viaTop2Array and whose TopMetal1 pitch is 3.28 um. The
+platform's LEF, which sign-off reads, names them viagen56 and viagen67 and
+gives TopMetal1 a pitch of 2.28 um, so the early check could not load the
+placed DEF:
 
 .. code-block:: text
 
-   top registers and SRAM clock pins, slow corner   gated 3.40 to 3.70 ns, ungated 3.37 to 3.54 ns
-   tile flops, slow corner                          about 3.6 ns (2.45 ns at the tile pin + 1.17 ns inside)
-   clk from the pad, every sink, tiles by views     slow 4.48 to 5.22 ns (skew 0.74), fast 1.75 to 1.94 ns
+   [ERROR ODB-0421] ... viaTop1Array
 
-Hold repair added 708 buffers, on the SRAM inputs and the test-mode inputs,
-so the SRAMs' input hold is met without a falling-edge launch.
+Both levels now read the platform's technology and cell LEFs. The platform's
+pad LEF has no site for the corner cells, which the floorplan makes itself.
+The tile came out with the same figures, and sign-off's placement, grid,
+antenna, slack and routing checks passed on it. The early check of the chip
+now runs on the placed DEF, with the chains stitched, and passes.
+
+The LEF's TopMetal1 pitch of 2.28 um is closer than a wire's width and
+spacing (1.64 um each), so every other track was useless to the router. The
+TopMetal1 tracks are now made at 3.28 um.
 
 Global route
 ------------
 
-The first global route overflowed on 195 edges. The TopMetal1 and TopMetal2
-straps sat in the middle of both tile channels, with via stacks down to the
-rails, so they took the channels' tracks. Offsetting each strap pair to
-straddle the channels took the overflow to 84 edges. TopMetal1 tracks were
-also set at 3.28 um, since the LEF's pitch of 2.28 um is below the layer's
-width plus spacing. With no capacity held back on any layer (the channels have
-none to spare) and every clock net on TopMetal1 and TopMetal2, the global
-route had no overflow.
+The first global route of the clocked design, with the reserves of the tile
+(0.5 on Metal2, 0.4 on Metal3, 0.15 above), left 639 gcell edges over the
+reserve. The congestion report put almost all of them in the two tile
+channels, which carry the broadcast network, the schedule and state
+wires and the clock's end, and where the tiles leave only TopMetal1 and
+TopMetal2 above them. Smaller reserves brought it to about 200, still in the
+channels. A look at the grid found a TopMetal1 strap in the middle of the
+vertical channel and a TopMetal2 strap in the middle of the horizontal one,
+each with via stacks down to the rails of the channel's rows. The straps are
+now offset along each axis so that the two straps of a pitch stand either
+side of each channel, and with no reserve on any layer the global router
+ends with no overflow.
 
-Repair on extracted parasitics
+Clock
+-----
+
+The root gate stands beside the pad and eight sg13g2_buf_16 repeat the
+trunk every 400 um to the cluster centre. The trees behind the clock gates
+are built first, then the trees above them, which count the time behind
+each gate as a sink's insertion. The first routes put the trunk on Metal4
+and Metal5; every clock net is now routed on TopMetal1 and TopMetal2.
+
+With the tree built, the ungated branch arrived 1.5 ns before the gated
+registers, and delay cells at its root bring it level. Routed, the tiles'
+registers came about 0.3 ns before the top's, since the branches to the
+banks are slower on the global routes than estimated. Each tile's clock pin
+now gets buffers on the global routes until its earliest registers, by the
+view, arrive with the mean of the top's registers.
+
+The router's repairs also buffer nets against crosstalk, which sign-off does
+not judge. On the global routes they strung over 20 buffers onto the bank's
+reset nets, and the recovery check into u_bank0.list_first missed by
+1.75 ns. They are switched off (tools/pnr_chip_hooks.tcl).
+
+Test modes
+----------
+
+The first layout with a short host tree in the test modes passed its own
+timing, but sign-off's clock check holds the registers at the ports to the
+mean arrival of all of a clock's registers:
+
+.. code-block:: text
+
+   fail port_skew/shift/slow_1p08V_125C/clk: 2.0249 ns (at most 1.2),
+        u_host_rx.valid_in$_DFF_PP0_/CLK at 1.536, mean 3.561; 38 of 40 port registers over
+
+The host tree is now delayed in front of the test multiplexer to the core's
+arrival. The tester's inputs then need up to about 3.5 ns of hold delay at
+the slow corner in front of the host registers. Chains 0 and 3 start on a
+host-domain flop, and their scan inputs were bounded in func by the 7.142 ns
+of the crossings, from which the input delay and the pad leave too little at
+the slow corner. The func constraints now bound these paths by 20 ns, as
+the reset pins are, with the reason written beside the line.
+
+Antennas and electrical limits
 ------------------------------
 
-The first extraction showed the scan and host inputs failing by 0.2 to 1.6 ns
-in func. Each port's net carries the bond pad's wire, about 1.6 pF, which no
-estimate before extraction sees, and the board's driver takes about 1 ns more
-into it at the slow corner. The flow now repairs once more on the extracted
-parasitics and routes again. The router's repairs against crosstalk, which no
-limit asks for, had strung tens of buffers onto the reset and SRAM input nets
-at each repair and cost 1.75 ns, so they are turned off for the chip.
+Sign-off's antenna check reads the metal inside the tile from its abstract
+and counts it for the top's gates on the same net, here the scan inputs of
+the capture registers beside the list pins, which the router's checker does
+not. Seven nets broke the rule (ratio 542 at most, against 200). A diode now
+stands beside every top gate on a net that reaches a tile pin.
 
-.. list-table::
-   :header-rows: 1
+The nets behind the test_mode and scan_en pads are held constant by case
+analysis in every mode, so repair left them unbuffered: one reached 3.35 ns
+of slew against 2.51. Repair now frees both ports while it runs. The output
+pads drive the board's 10 pF beyond their own Liberty limits and are listed
+under [[timing.macro_pin]].
 
-   * - Stage
-     - func setup, slow (ns)
-     - func hold, fast (ns)
-     - test-mode hold, fast (ns)
-     - Overflow
-   * - clock tree, placement parasitics
-     - +0.109
-     - +0.100
-     - +0.029
-     - not routed
-   * - global route, after repair
-     - +0.132
-     - +0.100
-     - +0.033
-     - 0
-   * - finish, extracted
-     - +0.060
-     - +0.062
-     - +0.062
-     - 0
+Extraction
+----------
 
-The detailed route ended with no markers and no antenna violations, with
-1,536 diodes beside the tiles' inputs and the gates the tiles drive and 26
-more from antenna repair.
+The router's extraction counts the shapes of the pad's pin as 1.5 pF of
+wire on each net from a port to its pad. Sign-off's extraction gives these
+nets no wire, so the flow's timing of every input was about 1 ns slower at
+the slow corner than sign-off's, and the repair on the extracted layout
+padded the wrong paths. The flow now leaves those nets out of its
+parasitics.
 
-Not checked in this round
--------------------------
+Results
+-------
 
-The chip's whole sign-off run (DRC and LVS of the merged GDS, density, IR
-drop, crossings, equivalence and the sign-off timing), and the project's flat
-timing, clock insertion and current density checks on the chip, which read
-that run's parasitics. The output pads' board load of 10 pF exceeds the pads'
-own Liberty limits (2.1 and 2.6 pF, 1.2 ns), which the sign-off configuration
-must list as macro pins.
+Figures at the slow corner for setup and the fast corner for hold, func
+mode unless named, from the flow's own extraction.
+
+=============================================  ===============  ===============
+Figure                                         First layout     Final layout
+=============================================  ===============  ===============
+placement, func WNS with ideal clocks (ns)     +0.46            +0.22
+global route, overflowed gcell edges           639              0
+detailed route, markers                        0                0
+antenna violations, router / sign-off          0 / not run      0 / see below
+func setup WNS / TNS (ns)                      +0.060 / 0       +0.119 / 0
+func hold WNS (ns)                             +0.062           +0.052
+shift and capture setup WNS (ns)               +10.08           +13.15
+shift and capture hold WNS (ns)                +0.062           +0.052
+clk insertion, slow (ns)                       4.48 to 5.22     3.42 to 3.97
+clk skew counted flat, slow / fast (ns)        0.74 / 0.19      0.55 / 0.23
+=============================================  ===============  ===============
+
+The first layout's figures still counted the pads' pins as wire. The clock
+figures count the tiles by their views, with no derate. Sign-off's results
+follow in the rows of runs.rst.

@@ -84,3 +84,12 @@ area without filler cells.
      - 0
      - 0 markers
      - 293,838
+   * - chip_route_1, second round, pad nets out of the flow's extraction
+     - 55f9905
+     - chip, routed and extracted by the flow, GDS with seal ring and fill, no sign-off run
+     - 0.119
+     - 0.000
+     - 0.052
+     - 0
+     - 0 markers
+     - not measured
