@@ -157,6 +157,12 @@ path, from the far end of the outer channel to the tile's inner list pins, is
 about 1.3 mm, within the 1.5 mm budgeted for the capture-to-tile cycle in
 *Timing*.
 
+Placement draws the capture registers of the high half along the channel
+towards their corridor, away from the SRAM's read pins. An SRAM output
+drives at most 64 fF, so a read pin whose register stands more than 150 um
+away gets a buffer in the channel's fence, which also shortens the read
+path.
+
 Placement regions
 -----------------
 
@@ -293,9 +299,11 @@ cells, which bring the host domain in the test modes to the core's
 arrival.
 
 After routing, ``clk`` reaches the registers and SRAM clock pins between
-4.48 and 5.22 ns at the slow corner and between 1.75 and 1.94 ns at the
-fast corner, tiles included by their views, and ``host_in_clk`` reaches the
-host domain's registers between 2.46 and 2.64 ns at the slow corner.
+3.54 and 3.92 ns at the slow corner and between 1.38 and 1.61 ns at the
+fast corner, tiles included by their views' mean insertion, and
+``host_in_clk`` reaches the host domain's registers between 1.48 and
+1.64 ns at the slow corner. The tile's own tree spreads its registers over
+0.26 ns at the slow corner, which leaves the flat skew near 0.43 ns.
 
 Power grid
 ----------
@@ -313,6 +321,11 @@ them through TopVia1. Over each SRAM a macro grid of 2 um Metal5 straps every
 20 um crosses the SRAM's upright Metal4 supply pins (VDD!, VDDARRAY! and VSS!)
 and joins the TopMetal1 straps above. The I/O supplies IOVDD and IOVSS run in
 the pad ring only.
+
+The ring and the straps on TopMetal2 are wider than 2.5 um, so a signal
+line that runs beside them for more than 50 um keeps 5 um from them. The
+routing step lays obstruction strips along their long sides for that, and
+the clock trunk's rule keeps the same distance.
 
 The current estimate at 140 MHz and 1.2 V is 163 mW for the SRAMs, all
 sixteen reading every cycle at 72.6 uW/MHz each by the datasheet, and an

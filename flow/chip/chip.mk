@@ -11,7 +11,8 @@ CHIP_COMMON := flow/chip/settings.tcl $(CHIP_PNR_HOOKS) $(TECH_LEF) $(CELL_LEF)
 CHIP_PICTURE := $(CHIP_DIR)/sca_chip.png
 IO_LIB_SLOW := $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 OPENROAD := openroad -no_init -no_splash -exit
-CHIP_ENV = env PNR_HOOKS=$(CHIP_PNR_HOOKS) TILE_LEF=$(abspath $(TILE_LEF)) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) CHIP_SDC=$(abspath $(CHIP_SDC))
+CHIP_TILE_LEF := $(CHIP_DIR)/tile/sca_tile.lef
+CHIP_ENV = env PNR_HOOKS=$(CHIP_PNR_HOOKS) TILE_LEF=$(abspath $(CHIP_TILE_LEF)) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) CHIP_SDC=$(abspath $(CHIP_SDC))
 
 CHIP_TARGETS := synth-chip chip-floorplan chip-macros chip-regions chip-pdn chip-place chip-cts chip-route chip-finish chip-gds \
   chip-picture check-floorplan check-floorplan-chip check-floorplan-tile check-floorplan-bad ci-chip
@@ -35,9 +36,17 @@ synth-chip: tile-abstract
 	@sed -n 's/^cells /synth-chip: cells /p; s/^area /synth-chip: area /p; s/^worst slack /synth-chip: worst slack /p' \
 	  $(CHIP_REPORTS)/synth/results.txt
 
-chip-floorplan: synth-chip tile-abstract
+# The tile's abstract gives each input's gate area on Metal4, through which
+# it reaches the pin inside the tile. Sign-off's antenna check counts that
+# area on every layer, the router's only from Metal4 up, so the chip's
+# layout reads a copy that states it without a layer.
+$(CHIP_TILE_LEF): $(TILE_LEF)
+	@mkdir -p $(dir $@)
+	sed -E 's/(ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $< > $@
+
+chip-floorplan: synth-chip tile-abstract $(CHIP_TILE_LEF)
 	@$(STAGE) chip-floorplan $(CHIP_LOGS)/floorplan.log "$(CHIP_DIR)/floorplan/sca_chip.odb" \
-	  "$(CHIP_NETLIST) $(CHIP_SDC) $(TILE_LEF) flow/chip/floorplan.tcl flow/chip/scan.tcl $(CHIP_COMMON)" \
+	  "$(CHIP_NETLIST) $(CHIP_SDC) $(CHIP_TILE_LEF) flow/chip/floorplan.tcl flow/chip/scan.tcl $(CHIP_COMMON)" \
 	  $(CHIP_ENV) $(PNR) flow/chip/floorplan.tcl
 
 chip-macros: chip-floorplan
@@ -77,7 +86,7 @@ chip-route: chip-cts
 	  "$(CHIP_DIR)/cts/sca_chip.odb $(CHIP_SDC) flow/chip/route.tcl flow/chip/clocks.tcl flow/chip/scan.tcl flow/chip/fences.tcl \
 	  flow/chip/modes.tcl constraints/sca_chip_shift.sdc constraints/sca_chip_capture.sdc $(CHIP_COMMON)" \
 	  $(CHIP_ENV) $(PNR) flow/chip/route.tcl
-	@grep -E '^(route|global|repair):' $(CHIP_LOGS)/route.log || true
+	@grep -E '^(route|global|repair|diodes):' $(CHIP_LOGS)/route.log || true
 
 # final database, DEF, netlists and parasitics
 chip-finish: chip-route
@@ -90,7 +99,7 @@ chip-finish: chip-route
 
 # GDS: the routed DEF with the kit's layouts and the tile's, Activ and
 # GatPoly fill of our own, the kit's seal ring and metal fill, and more
-# Metal1 and Metal2 fill in the gaps that the kit's leaves
+# Metal1 to Metal5 fill in the gaps that the kit's leaves
 CHIP_FINAL := $(CHIP_DIR)/final/sca_chip
 CHIP_LEFS = $(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/sg13g2_io.lef $(SRAM_LEF) $(PLATFORM)/lef/bondpad_70x70.lef \
   $(abspath $(TILE_LEF))
@@ -116,7 +125,7 @@ chip-gds: chip-finish tile-finish
 	  $(CHIP_FINAL)_sealed.gds
 	@$(STAGE) chip-gds-metal $(CHIP_LOGS)/gds_metal.log "$(CHIP_FINAL).gds" \
 	  "$(CHIP_FINAL)_filled.gds flow/chip/metal_fill.py flow/chip/settings.tcl" \
-	  $(KLAYOUT) -r flow/chip/metal_fill.py -rd gds=$(CHIP_FINAL)_filled.gds -rd layers="8 10" \
+	  $(KLAYOUT) -r flow/chip/metal_fill.py -rd gds=$(CHIP_FINAL)_filled.gds -rd layers="8 10 30 50 67" \
 	  -rd inset=$(CHIP_FILL_INSET) -rd out=$(CHIP_FINAL).gds
 
 # save_image writes nothing in the offscreen GUI, so the picture is drawn

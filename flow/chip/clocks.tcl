@@ -205,3 +205,16 @@ proc pin_location_um {iterm} {
   set box [$iterm getBBox]
   return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
 }
+
+# the middle height of the pin channel fence nearest a point in um
+proc nearest_fence {x y} {
+  set best {}
+  foreach name [array names ::region pin_channel_*] {
+    lassign $::region($name) x1 y1 x2 y2
+    set middle [expr {($y1 + $y2) / 2.0}]
+    if {$x >= $x1 && $x <= $x2 && ($best eq "" || abs($middle - $y) < abs($best - $y))} {
+      set best $middle
+    }
+  }
+  return $best
+}

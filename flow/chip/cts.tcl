@@ -53,7 +53,9 @@ set trunk_end_x [expr {$core_llx + $centre_x - $row_halo - 10.0}]
 set trunk_path [list [list [expr {$gate_x + 10.0}] $core_lly] [list $lane_x $core_lly] \
   [list $lane_x $trunk_y] [list $trunk_end_x $trunk_y]]
 
-create_ndr -name $trunk_rule -width *2 -spacing *2
+# A TopMetal2 wire over 2.5 um wide keeps 5 um from lines that run beside
+# it for over 50 um (TM2.bR), which the technology LEF does not state.
+create_ndr -name $trunk_rule -width *2 -spacing {Metal1:TopMetal1 *2 TopMetal2 5.0}
 set driver [$block findInst $run_gate]
 set trunk_buffers {}
 foreach point [path_points $trunk_path $trunk_step] {

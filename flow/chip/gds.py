@@ -80,8 +80,9 @@ units = [
 region = free
 for cell, footprint in units:
     remaining = pya.Region()
+    # a fixed origin keeps the fill on the 5 nm grid; a fitted one is off it
     top.fill_region(region, cell.cell_index(), footprint, pya.Vector(footprint.width(), 0),
-                    pya.Vector(0, footprint.height()), None, remaining, pya.Vector(0, 0), None)
+                    pya.Vector(0, footprint.height()), pya.Point(0, 0), remaining, pya.Vector(0, 0), None)
     region = remaining
 activ = pya.Region(top.begin_shapes_rec(activ_layer)).area() * dbu * dbu
 poly = pya.Region(top.begin_shapes_rec(poly_layer)).area() * dbu * dbu

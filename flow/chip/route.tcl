@@ -59,6 +59,43 @@ proc count_overflow {report} {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The straps and the ring on TopMetal2 are wider than 2.5 um, so a wire that
+# runs beside one for over 50 um must keep 5 um from it (TM2.bR), which the
+# technology LEF does not state. Strips along their long sides keep the
+# router at that distance.
+set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
+set keep [expr {round(($wide_topmetal2_spacing - 2.0) * $dbu)}]
+set strips 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $topmetal2} {
+        continue
+      }
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      if {min($x2 - $x1, $y2 - $y1) <= round(2.5 * $dbu)} {
+        continue
+      }
+      if {$x2 - $x1 > $y2 - $y1} {
+        odb::dbObstruction_create $block $topmetal2 $x1 [expr {$y1 - $keep}] $x2 $y1
+        odb::dbObstruction_create $block $topmetal2 $x1 $y2 $x2 [expr {$y2 + $keep}]
+      } else {
+        odb::dbObstruction_create $block $topmetal2 [expr {$x1 - $keep}] $y1 $x1 $y2
+        odb::dbObstruction_create $block $topmetal2 $x2 $y1 [expr {$x2 + $keep}] $y2
+      }
+      incr strips 2
+    }
+  }
+}
+puts "route: $strips strips kept clear beside wide TopMetal2"
+
 global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
 puts "route: [count_overflow $reports/route_congestion.rpt] gcell edges over capacity at global route"
 estimate_parasitics -global_routing
@@ -79,6 +116,37 @@ foreach inst [$block getInsts] {
     puts [format "balance: %s at %.3f ns after %d buffers, top registers %.3f ns" [$inst getName] $arrival $count $gated]
   }
 }
+
+# A capture register may stand far along its channel from the SRAM's read
+# pin, towards the corridor that its list wire takes, and the pin then
+# drives more wire than its 64 fF allow. Such a pin gets a buffer in front
+# of it, in the channel's fence.
+set read_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [pin_location_um $iterm] x y
+    set far 0.0
+    foreach load [$net getITerms] {
+      lassign [location_um [$load getInst]] load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$far > $sram_output_reach} {
+      set fence [nearest_fence $x $y]
+      insert_buffer -buffer_cell $sram_output_buffer -net [$net getName] -location [list $x $fence] \
+        -buffer_name read_buffer -net_name read_buffer
+      join_region [buffer_after $net $inst]
+      incr read_buffers
+    }
+  }
+}
+puts "route: $read_buffers SRAM read pins buffered"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -96,13 +164,11 @@ puts "route: [count_overflow $reports/route_congestion_repair.rpt] gcell edges o
 estimate_parasitics -global_routing
 report_scenes repair
 
-# The tile's abstract carries no gate areas, so its inputs are guarded by a
-# diode each. Its wires inside count for every gate of the top on the same
-# net, which sign-off's check reads from the abstract and the router's does
-# not, so each of those gates gets a diode too. A diode stands on its pin
-# and is legalised to the nearest row that its net may use; where that row
-# is far, as beside the corridor lanes full of repeaters, it goes beside
-# the net's driver instead, the last repeater before the pin.
+# The tile's inputs and the gates that it drives are guarded by a diode
+# each, ahead of the repair of antennas. A diode stands on its pin and is
+# legalised to the nearest row that its net may use; where that row is far,
+# as beside the corridor lanes full of repeaters, it goes beside the net's
+# driver instead, the last repeater before the pin.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set guarded {}
 foreach inst [$block getInsts] {
@@ -117,6 +183,7 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
       lappend guarded [list $net [$box xCenter] [$box yCenter]]
+      continue
     }
     foreach load [$net getITerms] {
       set cell [$load getInst]
@@ -172,43 +239,16 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Long wires on the top metals that no bridge can cure get a diode on the
-# routed layout, with the fill taken out to make room and put back after.
-# Where repair finds no place for one, a diode goes beside each gate that
-# the report names.
-set extra_diodes 0
-proc cure_antennas {stage} {
-  global block reports antenna_diode antenna_margin diode_master fill_cells extra_diodes
+# markers and antenna violations left by a detailed route
+proc report_route {stage} {
+  global reports
   set antennas [check_antennas -report_file $reports/route_antennas.txt]
   puts "$stage: [count_markers $reports/route_drc.rpt] markers, $antennas antenna violations"
-  if {$antennas == 0} {
-    return
-  }
-  remove_fillers
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin -diode_only
-  check_antennas -report_file $reports/route_antennas.txt
-  set report [open $reports/route_antennas.txt]
-  foreach {line net pin} [regexp -all -inline -line {^Net: (\S+)\n\s+Pin:\s+(\S+)/} [read $report]] {
-    set diode [odb::dbInst_create $block $diode_master "antenna_diode_$extra_diodes"]
-    [$diode findITerm A] connect [$block findNet $net]
-    $diode setLocation {*}[[$block findInst $pin] getLocation]
-    $diode setPlacementStatus PLACED
-    join_region $diode
-    incr extra_diodes
-  }
-  close $report
-  adopt_into_fences
-  detailed_placement
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-  set antennas [check_antennas -report_file $reports/route_antennas.txt]
-  puts "$stage: [count_markers $reports/route_drc.rpt] markers, $antennas antenna violations after diodes"
 }
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-cure_antennas route
+report_route route
 
 # The layout is repaired once more on its extracted parasitics, which stray
 # from the estimates most on the paths that hold cells have filled to
@@ -219,9 +259,13 @@ read_extracted $build/route/$design
 report_scenes extracted
 remove_fillers
 global_route -start_incremental
-repair_design_free
+repair_design_free -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# A hold cell may stand far from its load and drive a long wire over its
+# slew limit, so the limits are repaired once more after the hold repair.
+repair_design_free -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 adopt_into_fences
 detailed_placement
 global_route -end_incremental
@@ -229,7 +273,18 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-cure_antennas repair
+report_route repair
+
+# Long wires on the top metals that no bridge cures get diodes from the
+# repair, which places them itself; the fill makes room and comes back.
+if {[check_antennas] > 0} {
+  remove_fillers
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin -diode_only
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  report_route diodes
+}
 report_design_area
 
 write_db $build/route/$design.odb

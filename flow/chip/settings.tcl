@@ -314,18 +314,23 @@ set hold_setup_margin 0.1
 set route_threads 8
 set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0}
 set route_setup_margin 0.2
+set sram_output_reach 150.0
+set sram_output_buffer sg13g2_buf_4
 # the SRAMs' inputs allow 0.6 ns of slew, which the extracted wires exceed
 # where the estimate met it narrowly
 set slew_margin 20
+set wide_topmetal2_spacing 5.0
 set antenna_diode sg13g2_antennanp
-set antenna_margin 10
+set antenna_margin 15
 set diode_reach 100.0
 
 # repair on the extracted layout
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_limit_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# GDS fill, from the die's edge past the seal ring, and clear of every cell
-set fill_inset 38.0
+# GDS fill, from the die's edge past the seal ring and its corners, and
+# clear of every cell
+set fill_inset 50.0
 set fill_clearance 1.5
