@@ -266,7 +266,10 @@ assertion of ``rst_n`` can be left undefined. Every other row is kept.
 
 With ``test_mode`` at 1, ``reset_sync`` passes its pin straight to the reset
 tree, so a 0 shifted through a synchronizer flop cannot clear the chains
-(*Design review*, R4). The pins are held inactive in shift. The request that
+(*Design review*, R4). The pins are held inactive in shift and capture. The
+multiplexer is an sg13g2_mux2_1 of its own, so that synthesis keeps the reset
+tree a plain net behind it and cannot merge the pin into the logic that
+reads the reset. The request that
 ``sync_2ff`` carries into ``clk`` is a synchronous clear and acts only in
 capture.
 

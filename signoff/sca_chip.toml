@@ -85,12 +85,40 @@ name = ["u_pad_ring.g_host_out_data*.u_pad.g_strong.u_cell/pad", "u_pad_ring.u_h
 reason = "the output pads drive the specification's 10 pF board load, over their Liberty limits of 2.1 and 2.6 pF and 1.2 ns of slew, and within the range of their delay tables"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "scan_in*" = 0, "u_tile*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the four chains are stitched after the first global placement; the RTL leaves scan_in unread and ties scan_out low"
+reason = "the four chains are stitched after the first global placement, which rewires the scan inputs of the tiles and the chip; with scan_en at 0 no flop takes its scan input"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where each chain steps from the host clock to the core clock, as the specification's scan plan places them"
+
+# Crossings, as the specification's section Resets lists them
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "host_rst_n"]
+modes = ["capture"]
+reason = "with test_mode at 1 reset_sync passes its pin straight to the reset tree, so that no value shifted into a synchronizer clears the chains (Specification, Resets; Design review, R4); the tester holds both pins inactive through shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through reset_sync on the clock of the flops that they serve (Specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_rx.u_fifo.read_gray", "u_host_rx.u_fifo.write_gray", "u_host_tx.u_fifo.read_gray", "u_host_tx.u_fifo.write_gray"]
+reason = "the FIFO pointers are Gray-coded and each crosses in a sync_2ff of its own width (Specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_root.u_link_sync.stage2"]
+reason = "the core's clear-done flag crosses to host_in_clk through a sync_2ff that resets to 0 (Specification, Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_rx.u_fifo.g_entry[*].word", "u_host_tx.u_fifo.g_entry[*].word"]
+reason = "a FIFO word is read only after the synchronized Gray write pointer has passed it, and is held until the synchronized read pointer has passed it"

@@ -18,8 +18,17 @@ module reset_sync (
     end
   end
 
-  // in test mode the pin drives the reset tree directly, so a 0 shifted
-  // through the synchronizer flops cannot clear the scan chains
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // In test mode the pin drives the reset tree directly, so a 0 shifted
+  // through the synchronizer flops cannot clear the scan chains. The
+  // multiplexer is a cell of its own, so that synthesis cannot fold it into
+  // the logic that reads the reset: folded, the pin reached the reset tree
+  // through shared gates that case analysis on test_mode did not cut, and
+  // the crossings check found rst_n on the registers' reset pins in func.
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_in_n),
+    .S(test_mode),
+    .X(rst_out_n)
+  );
 
 endmodule
