@@ -71,12 +71,13 @@ docs:
 	for file in README.rst doc/*.rst runs/*.rst; do \
 	  python3 -m docutils --halt=warning "$$file" /dev/null || exit 1; done
 
-# sign-off of the sources alone; its own out folders, since a run empties its folder
+# sign-off of the sources alone, coverage included since the RTL freeze; its
+# own out folders, since a run empties its folder
 bench-tile:
-	signoff run signoff/sca_tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/so_tile
+	signoff run signoff/sca_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_tile
 
 bench-chip:
-	signoff run signoff/sca_chip.toml --only lock,design,bench,mutants --out $(BUILD)/ci/so_chip
+	signoff run signoff/sca_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_chip
 
 # on the placed DEF, where the scan chains are stitched and every exception
 # on the scan outputs has a path to match
@@ -91,13 +92,13 @@ SIGNOFF_CHECKS := signoff-tile signoff-chip check-floorplan flat-timing-chip clo
   power-ratio-bad reset-xcheck-bad gating-share-bad
 
 signoff:
-	$(MAKE) tile-finish tile-views tile-abstract chip-finish
+	$(MAKE) tile-finish tile-views tile-abstract chip-gds chip-picture
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 signoff-tile: tile-finish tile-views
 	signoff run signoff/sca_tile.toml --out $(BUILD)/sca_tile/so_full
 
-signoff-chip: chip-finish
+signoff-chip: chip-gds
 	signoff run signoff/sca_chip.toml --out $(BUILD)/signoff/sca_chip
 
 clean:

@@ -99,8 +99,10 @@ chip-finish: chip-route
 
 # GDS: the routed DEF with the kit's layouts and the tile's, Activ and
 # GatPoly fill of our own, the kit's seal ring and metal fill, and more
-# Metal1 to Metal5 fill in the gaps that the kit's leaves
+# Metal1 to Metal5 fill in the gaps that the kit's leaves, a layer in each
+# of five runs side by side
 CHIP_FINAL := $(CHIP_DIR)/final/sca_chip
+CHIP_FILL_LAYERS := 8 10 30 50 67
 CHIP_LEFS = $(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/sg13g2_io.lef $(SRAM_LEF) $(PLATFORM)/lef/bondpad_70x70.lef \
   $(abspath $(TILE_LEF))
 CHIP_CELL_GDS = $(CELL_GDS) $(IO_DIR)/gds/sg13g2_io.gds $(SRAM_DIR)/gds/$(SRAM).gds $(PLATFORM)/gds/bondpad_70x70.gds
@@ -123,10 +125,17 @@ chip-gds: chip-finish tile-finish
 	@$(STAGE) chip-gds-fill $(CHIP_LOGS)/gds_fill.log "$(CHIP_FINAL)_filled.gds" "$(CHIP_FINAL)_sealed.gds" \
 	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_FINAL)_filled.gds -rd no_activ \
 	  $(CHIP_FINAL)_sealed.gds
+	@pids=""; for layer in $(CHIP_FILL_LAYERS); do \
+	  $(STAGE) chip-gds-metal-$$layer $(CHIP_LOGS)/gds_metal_$$layer.log "$(CHIP_FINAL)_fill_$$layer.gds" \
+	    "$(CHIP_FINAL)_filled.gds flow/chip/metal_fill.py flow/chip/settings.tcl" \
+	    $(KLAYOUT) -r flow/chip/metal_fill.py -rd gds=$(CHIP_FINAL)_filled.gds -rd layer=$$layer \
+	    -rd inset=$(CHIP_FILL_INSET) -rd out=$(CHIP_FINAL)_fill_$$layer.gds & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@$(STAGE) chip-gds-metal $(CHIP_LOGS)/gds_metal.log "$(CHIP_FINAL).gds" \
-	  "$(CHIP_FINAL)_filled.gds flow/chip/metal_fill.py flow/chip/settings.tcl" \
-	  $(KLAYOUT) -r flow/chip/metal_fill.py -rd gds=$(CHIP_FINAL)_filled.gds -rd layers="8 10 30 50 67" \
-	  -rd inset=$(CHIP_FILL_INSET) -rd out=$(CHIP_FINAL).gds
+	  "$(CHIP_FINAL)_filled.gds $(CHIP_FILL_LAYERS:%=$(CHIP_FINAL)_fill_%.gds) flow/chip/metal_fill.py" \
+	  $(KLAYOUT) -r flow/chip/metal_fill.py -rd gds=$(CHIP_FINAL)_filled.gds \
+	  -rd merge="$(CHIP_FILL_LAYERS:%=$(CHIP_FINAL)_fill_%.gds)" -rd out=$(CHIP_FINAL).gds
+	@cat $(CHIP_FILL_LAYERS:%=$(CHIP_LOGS)/gds_metal_%.log) | grep '^metal fill:'
 
 # save_image writes nothing in the offscreen GUI, so the picture is drawn
 # without it

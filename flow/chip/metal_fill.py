@@ -1,34 +1,51 @@
 import pya
 
-# gds, out, layers and inset are set by klayout -rd. The kit's metal fill keeps
-# a wide distance to the wires and leaves Metal1 and Metal2 near their
-# lowest density over the die, and Metal2 to Metal5 below it in windows over
-# the tiles and the SRAMs, so squares of fill go into the gaps it leaves.
-# The die is taken in windows of 300 um, so that each region stays small;
-# the fill raster has a fixed origin, so that squares line up across the
-# windows and stay on the 5 nm grid.
+# klayout -rd gds=IN -rd layer=N -rd inset=UM -rd out=OUT writes the fill of
+# one metal layer alone, as arrays in the top cell of OUT; klayout -rd
+# gds=IN -rd merge="FILES" -rd out=OUT adds such files to IN.
+#
+# The kit's metal fill keeps a wide distance to the wires, and leaves
+# Metal1 and Metal2 near their lowest density over the die and Metal2 to
+# Metal5 below it in windows over the tiles and the SRAMs. This fill goes
+# into the gaps that it leaves: squares of 2 and 1 um, then bars of 0.3 by
+# 1.6 and 0.2 by 1.2 um along the layer's routing direction, which fit
+# between the tiles' wires. Fill keeps 0.45 um from metal (the kit's rules
+# ask 0.42) and at least 0.22 um from other fill (0.21). The die is taken in windows of
+# 300 um, so that each region stays small.
 layout = pya.Layout()
 layout.read(gds)
-top = layout.cell(layout.top_cell().name if len(layout.top_cells()) == 1 else "sca_chip")
+top = layout.cell("sca_chip")
 dbu = layout.dbu
-window = int(300.0 / dbu)
-halo = int(1.0 / dbu)
-spacing = int(0.5 / dbu)
 
-box = top.bbox()
-inside = pya.Region(box).sized(int(-float(inset) / dbu))
-trans = layout.find_layer(26, 0)
+if "merge" in globals():
+    for name in merge.split():
+        layout.read(name)
+    print("metal fill: %d files merged" % len(merge.split()))
+else:
+    number = int(layer)
+    # Metal2 and Metal4 run upright, Metal1, Metal3 and Metal5 across
+    upright = number in (10, 50)
+    window = int(300.0 / dbu)
+    halo = int(1.0 / dbu)
+    # the gaps keep 0.34 um from metal, and each shape's own margin of 0.11
+    # or 0.25 um takes it to 0.45 or more
+    spacing = int(0.34 / dbu)
+    passes = 2
+    box = top.bbox()
+    inside = pya.Region(box).sized(int(-float(inset) / dbu))
 
-for number in [int(value) for value in layers.split()]:
+    bars = [(0.3, 1.6, 0.11), (0.2, 1.2, 0.11)]
+    shapes = [(2.0, 2.0, 0.25), (1.0, 1.0, 0.25)] + [bar if upright else bar[1::-1] + bar[2:] for bar in bars]
     metals = [layout.find_layer(number, datatype) for datatype in (0, 2, 22, 23)]
     metals = [index for index in metals if index is not None]
     units = []
-    for size in (2.0, 1.0):
-        unit = layout.create_cell("metal_fill_%d_%d" % (number, int(size * 10)))
-        unit.shapes(layout.layer(number, 22)).insert(pya.DBox(0, 0, size, size))
-        units.append((unit, pya.DBox(-0.25, -0.25, size + 0.25, size + 0.25).to_itype(dbu)))
+    for width, height, margin in shapes:
+        unit = layout.create_cell("metal_fill_%d_%d_%d" % (number, int(width * 10), int(height * 10)))
+        unit.shapes(layout.layer(number, 22)).insert(pya.DBox(0, 0, width, height))
+        footprint = pya.DBox(-margin, -margin, width + margin, height + margin).to_itype(dbu)
+        units.append((unit, footprint))
+
     gap_area = 0.0
-    placed = 0
     for x in range(box.left, box.right, window):
         for y in range(box.bottom, box.top, window):
             tile = pya.Box(x, y, min(x + window, box.right), min(y + window, box.top))
@@ -40,21 +57,46 @@ for number in [int(value) for value in layers.split()]:
             for index in metals:
                 metal.insert(pya.Region(top.begin_shapes_rec_touching(index, search)))
             gaps -= metal.merged().sized(spacing)
-            if trans is not None:
-                gaps -= pya.Region(top.begin_shapes_rec_touching(trans, search)).sized(halo)
             gap_area += gaps.area()
             for unit, footprint in units:
-                remaining = pya.Region()
-                before = top.child_instances()
-                top.fill_region(gaps, unit.cell_index(), footprint, pya.Vector(footprint.width(), 0),
-                                pya.Vector(0, footprint.height()), pya.Point(0, 0), remaining, pya.Vector(0, 0), None)
-                placed += top.child_instances() - before
-                gaps = remaining
-    # a fill cell that found no place is dropped, so that the GDS keeps one top cell
+                # One raster is fitted to each gap as a whole, so a gap is
+                # taken again while the last pass placed anything. What the
+                # next pass may fill: the parts of each filled gap left
+                # beside the fill, and the gaps where nothing fitted.
+                for _ in range(passes):
+                    remaining, unfilled = pya.Region(), pya.Region()
+                    before = top.child_instances()
+                    top.fill_region(gaps, unit.cell_index(), footprint, pya.Vector(footprint.width(), 0),
+                                    pya.Vector(0, footprint.height()), None, remaining, pya.Vector(0, 0), unfilled)
+                    gaps = remaining + unfilled
+                    if top.child_instances() == before:
+                        break
+
+    # Keep the fill alone: the top cell's own shapes and every other
+    # instance go. Each gap's raster is fitted to it, so its origin is moved
+    # to the 5 nm grid; the steps are whole multiples of it. The move, at
+    # most 2.5 nm, is within the margins above.
+    fill_cells = {unit.cell_index() for unit, _ in units}
+    grid = int(round(0.005 / dbu))
+    placed = 0
+    for instance in list(top.each_inst()):
+        if instance.cell_index in fill_cells:
+            placed += instance.size()
+            place = instance.cell_inst
+            shift = place.trans.disp
+            place.trans = pya.Trans(place.trans.rot, place.trans.is_mirror(),
+                                    pya.Vector(round(shift.x / grid) * grid, round(shift.y / grid) * grid))
+            instance.cell_inst = place
+        else:
+            instance.delete()
+    for index in layout.layer_indexes():
+        top.shapes(index).clear()
+    layout.delete_cells([one.cell_index() for one in layout.each_cell()
+                         if one.cell_index() != top.cell_index() and one.cell_index() not in fill_cells])
     for unit, _ in units:
         if unit.parent_cells() == 0:
             unit.delete()
-    print("metal fill: layer %d, %.0f um2 of gaps, %d arrays of squares" % (number, gap_area * dbu * dbu, placed))
+    print("metal fill: layer %d, %.0f um2 of gaps, %d shapes of fill" % (number, gap_area * dbu * dbu, placed))
 
 save = pya.SaveLayoutOptions()
 save.gds2_write_timestamps = False
