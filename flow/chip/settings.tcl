@@ -281,7 +281,10 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_fill_* sg1
   sg13g2_sighold *lgcp* sg13g2_dllr*}
 set place_density 0.62
 set place_seed 3
-set signal_layers Metal2-TopMetal2
+# Signals stop at TopMetal1. A wire that climbs to TopMetal2 and back leaves
+# the gate's side of it unjoined to the driver while TopMetal1 is etched,
+# which broke the antenna rule on a tile input (ratio 1856 against 200).
+set signal_layers Metal2-TopMetal1
 # clock nets on the top metals, the trunk with them, which the routing
 # layers of single nets cannot otherwise ask for
 set clock_layers TopMetal1-TopMetal2
