@@ -385,3 +385,13 @@ cover the rest:
 * the 13-cycle bound
 * the idle and half-load power ratios, and the share of gated flops
 * current density on every segment of the power grid
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b24ea4a, whose last change gave each reset
+synchronizer's test-mode multiplexer a cell of its own (run record *Chip
+sign-off 1*). A later change of the RTL needs a reason from a sign-off
+report, a review finding or a failing test, and is recorded in ``runs/``
+with that reason. Testbench runs that catch surviving mutants may still be
+added.

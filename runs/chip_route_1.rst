@@ -90,17 +90,39 @@ the reset pins are, with the reason written beside the line.
 Antennas and electrical limits
 ------------------------------
 
-Sign-off's antenna check reads the metal inside the tile from its abstract
-and counts it for the top's gates on the same net, here the scan inputs of
-the capture registers beside the list pins, which the router's checker does
-not. Seven nets broke the rule (ratio 542 at most, against 200). A diode now
-stands beside every top gate on a net that reaches a tile pin.
+The tile's abstract states each input's gate area with ``LAYER Metal4``,
+the layer through which the gate reaches the pin inside the tile.
+Sign-off's antenna check counts that area on every layer, the router's only
+from Metal4 up, so the router found nothing where sign-off found seven nets
+over the limit, all list wires arriving on Metal2:
+
+.. code-block:: text
+
+   fail nets: 7 nets break an antenna rule: u_bank0.g_bank[2].captured[31] on Metal2
+        at u_tile0/list_data[159] (ratio 542.06, at most 200.00), ...
+
+A diode beside every top gate on the tile's nets cleared the check, but
+2,587 diodes crowded the pin channel fences and pushed capture registers
+away from their SRAMs. Keeping Metal2 out of the corridors on the global
+routes made the read paths longer still. The chip's layout now reads a copy
+of the tile's abstract that states the gate areas without a layer, and the
+router's own repair finds and bridges these nets. The diodes beside the
+tile's inputs and the gates that it drives stay, and a last repair on the
+routed layout puts diodes on the long top-metal wires that no bridge
+cures; placing such diodes by hand and legalising them broke the routes
+around them (46 markers).
 
 The nets behind the test_mode and scan_en pads are held constant by case
 analysis in every mode, so repair left them unbuffered: one reached 3.35 ns
 of slew against 2.51. Repair now frees both ports while it runs. The output
 pads drive the board's 10 pF beyond their own Liberty limits and are listed
 under [[timing.macro_pin]].
+
+Placement draws the capture registers of a word's high half along the
+channel towards their corridor. An SRAM's read pin then drove up to 77 fF
+against its limit of 64 fF, and the read path missed setup by 0.18 ns. A
+read pin whose register stands more than 150 um away now gets a buffer in
+the channel's fence (908 of them).
 
 Extraction
 ----------
@@ -124,15 +146,17 @@ Figure                                         First layout     Final layout
 placement, func WNS with ideal clocks (ns)     +0.46            +0.22
 global route, overflowed gcell edges           639              0
 detailed route, markers                        0                0
-antenna violations, router / sign-off          0 / not run      0 / see below
-func setup WNS / TNS (ns)                      +0.060 / 0       +0.119 / 0
-func hold WNS (ns)                             +0.062           +0.052
-shift and capture setup WNS (ns)               +10.08           +13.15
-shift and capture hold WNS (ns)                +0.062           +0.052
-clk insertion, slow (ns)                       4.48 to 5.22     3.42 to 3.97
-clk skew counted flat, slow / fast (ns)        0.74 / 0.19      0.55 / 0.23
+antenna violations, router / sign-off          0 / 7            7 / 0
+func setup WNS / TNS (ns)                      +0.060 / 0       +0.439 / 0
+func hold WNS (ns)                             +0.062           +0.047
+shift and capture setup WNS (ns)               +10.08           +12.15
+shift and capture hold WNS (ns)                +0.062           +0.047
+clk insertion, slow (ns)                       4.48 to 5.22     3.42 to 3.94
+clk skew counted flat, slow / fast (ns)        0.74 / 0.19      0.52 / 0.24
 =============================================  ===============  ===============
 
 The first layout's figures still counted the pads' pins as wire. The clock
-figures count the tiles by their views, with no derate. Sign-off's results
-follow in the rows of runs.rst.
+figures count the tiles by their views, with no derate. On the final layout
+sign-off's slack, electrical, clocks and antenna checks pass, with a worst
+setup slack of +0.455 ns and a worst hold slack of +0.045 ns; the router's
+stricter reading of the copied abstract still lists 7 antenna nets.
