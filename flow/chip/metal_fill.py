@@ -7,10 +7,10 @@ import pya
 # The kit's metal fill keeps a wide distance to the wires, and leaves
 # Metal1 and Metal2 near their lowest density over the die and Metal2 to
 # Metal5 below it in windows over the tiles and the SRAMs. This fill goes
-# into the gaps that it leaves: squares of 2 and 1 um, then bars of 0.3 by
-# 1.6 and 0.2 by 1.2 um along the layer's routing direction, which fit
-# between the tiles' wires. Fill keeps 0.45 um from metal (the kit's rules
-# ask 0.42) and at least 0.22 um from other fill (0.21). The die is taken in windows of
+# into the gaps that it leaves: squares of 2 um, bars of 1 by 2 um along the
+# layer's routing direction and squares of 1 um, the least width that the
+# kit allows fill. Fill keeps 0.45 um from metal and 0.44 um from other fill
+# (the kit's rules ask 0.42 for both). The die is taken in windows of
 # 300 um, so that each region stays small.
 layout = pya.Layout()
 layout.read(gds)
@@ -27,15 +27,15 @@ else:
     upright = number in (10, 50)
     window = int(300.0 / dbu)
     halo = int(1.0 / dbu)
-    # the gaps keep 0.34 um from metal, and each shape's own margin of 0.11
-    # or 0.25 um takes it to 0.45 or more
-    spacing = int(0.34 / dbu)
+    # the gaps keep 0.23 um from metal, and each shape's own margin of
+    # 0.22 um takes it to 0.45
+    spacing = int(0.23 / dbu)
     passes = 2
     box = top.bbox()
     inside = pya.Region(box).sized(int(-float(inset) / dbu))
 
-    bars = [(0.3, 1.6, 0.11), (0.2, 1.2, 0.11)]
-    shapes = [(2.0, 2.0, 0.25), (1.0, 1.0, 0.25)] + [bar if upright else bar[1::-1] + bar[2:] for bar in bars]
+    bar = (1.0, 2.0) if upright else (2.0, 1.0)
+    shapes = [(2.0, 2.0, 0.22), bar + (0.22,), (1.0, 1.0, 0.22)]
     metals = [layout.find_layer(number, datatype) for datatype in (0, 2, 22, 23)]
     metals = [index for index in metals if index is not None]
     units = []
