@@ -492,6 +492,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--current", action="append", default=[], metavar="NET=CSV", help="segment currents of one net")
     parser.add_argument("--report", type=Path, help="file for the segments over their limit")
+    parser.add_argument("--unanalysed", action="append", default=[], metavar="NET",
+                        help="supply net that the IR analysis left out, named in the output and not checked")
     args = parser.parse_args()
 
     # Status 1 is kept for segments over their limit, so that a crash can't
@@ -524,7 +526,13 @@ def run(args):
     for item in args.current:
         net, _, path = item.partition("=")
         currents[net] = path
-    missing = sorted(set(layout.supply_nets) - set(currents))
+    for net in args.unanalysed:
+        if net not in layout.supply_nets:
+            raise Unreadable(f"{net} is no supply net of {args.def_file}")
+        if net in currents:
+            raise Unreadable(f"{net} has segment currents and is also named as left out")
+        print(f"current density: {net} not checked, since the IR analysis gives it no currents")
+    missing = sorted(set(layout.supply_nets) - set(currents) - set(args.unanalysed))
     if missing:
         raise Unreadable(f"no segment currents given for {', '.join(missing)}")
 

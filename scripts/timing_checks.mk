@@ -45,9 +45,14 @@ flat_chip = $(call flat_env,$(1),sca_chip,$(FLAT_NETLISTS_chip),$(CHIP_SIGNOFF),
 CURRENT_LEFS_tile = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 CURRENT_LEFS_chip = $(CURRENT_LEFS_tile) $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
   $(PLATFORM)/lef/$(SRAM).lef $(TILE_LEF)
-# $(1) sign-off run, $(2) LEFs, $(3) report
+# The I/O supplies feed only the pads, whose own current sign-off's IR
+# analysis leaves out, so it gives them no segment currents.
+CURRENT_UNANALYSED_tile :=
+CURRENT_UNANALYSED_chip := IOVDD IOVSS
+# $(1) sign-off run, $(2) LEFs, $(3) report, $(4) nets without currents
 CURRENT_DENSITY = python3 scripts/current_density.py --def $(1)/layout/final.def $(foreach l,$(2),--lef $(l)) \
-  $(foreach f,$(wildcard $(1)/ir/*.current.csv),--current $(notdir $(f:.current.csv=))=$(f)) --report $(3)
+  $(foreach f,$(wildcard $(1)/ir/*.current.csv),--current $(notdir $(f:.current.csv=))=$(f)) --report $(3) \
+  $(foreach n,$(4),--unanalysed $(n))
 
 TIMING_CHECK_TARGETS := flat-timing-tile flat-timing-chip clock-insertion-tile clock-insertion-chip \
   current-density-tile current-density-chip flat-timing-bad clock-insertion-bad current-density-bad timing-checks
@@ -87,7 +92,7 @@ current-density-tile:
 
 current-density-chip:
 	@mkdir -p $(TIMING_CHECKS_DIR)
-	@$(call CURRENT_DENSITY,$(CHIP_SIGNOFF),$(CURRENT_LEFS_chip),$(TIMING_CHECKS_DIR)/current_chip.rpt) \
+	@$(call CURRENT_DENSITY,$(CHIP_SIGNOFF),$(CURRENT_LEFS_chip),$(TIMING_CHECKS_DIR)/current_chip.rpt,$(CURRENT_UNANALYSED_chip)) \
 	  | tee $(TIMING_CHECKS_DIR)/$@.log
 
 # The bad cases run on the tile. Each must fail, and on the counts that its
