@@ -103,6 +103,9 @@ chip-finish: chip-route
 # of five runs side by side
 CHIP_FINAL := $(CHIP_DIR)/final/sca_chip
 CHIP_FILL_LAYERS := 8 10 30 50 67
+# Metal5 carries the grid's straps and came out at 61.4 % over the die with
+# dense fill, over the kit's 60 %
+CHIP_FILL_SPARSE := 67
 CHIP_LEFS = $(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/sg13g2_io.lef $(SRAM_LEF) $(PLATFORM)/lef/bondpad_70x70.lef \
   $(abspath $(TILE_LEF))
 CHIP_CELL_GDS = $(CELL_GDS) $(IO_DIR)/gds/sg13g2_io.gds $(SRAM_DIR)/gds/$(SRAM).gds $(PLATFORM)/gds/bondpad_70x70.gds
@@ -126,9 +129,11 @@ chip-gds: chip-finish tile-finish
 	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_FINAL)_filled.gds -rd no_activ \
 	  $(CHIP_FINAL)_sealed.gds
 	@pids=""; for layer in $(CHIP_FILL_LAYERS); do \
+	  sparse=0; for one in $(CHIP_FILL_SPARSE); do [ $$one = $$layer ] && sparse=1; done; \
 	  $(STAGE) chip-gds-metal-$$layer $(CHIP_LOGS)/gds_metal_$$layer.log "$(CHIP_FINAL)_fill_$$layer.gds" \
 	    "$(CHIP_FINAL)_filled.gds flow/chip/metal_fill.py flow/chip/settings.tcl" \
 	    $(KLAYOUT) -r flow/chip/metal_fill.py -rd gds=$(CHIP_FINAL)_filled.gds -rd layer=$$layer \
+	    -rd sparse=$$sparse \
 	    -rd inset=$(CHIP_FILL_INSET) -rd out=$(CHIP_FINAL)_fill_$$layer.gds & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@$(STAGE) chip-gds-metal $(CHIP_LOGS)/gds_metal.log "$(CHIP_FINAL).gds" \

@@ -27,15 +27,18 @@ else:
     upright = number in (10, 50)
     window = int(300.0 / dbu)
     halo = int(1.0 / dbu)
-    # the gaps keep 0.23 um from metal, and each shape's own margin of
-    # 0.22 um takes it to 0.45
-    spacing = int(0.23 / dbu)
+    # The gaps keep 0.23 um from metal, and each shape's own margin of
+    # 0.22 um takes it to 0.45. A sparse layer gets 1 um squares 1 um apart
+    # alone, at most a quarter of its gaps, since its wires and the kit's
+    # fill already bring it near its highest density over the die (60 %).
+    sparse = globals().get("sparse", "0") == "1"
+    spacing = int((0.0 if sparse else 0.23) / dbu)
     passes = 2
     box = top.bbox()
     inside = pya.Region(box).sized(int(-float(inset) / dbu))
 
     bar = (1.0, 2.0) if upright else (2.0, 1.0)
-    shapes = [(2.0, 2.0, 0.22), bar + (0.22,), (1.0, 1.0, 0.22)]
+    shapes = [(1.0, 1.0, 0.5)] if sparse else [(2.0, 2.0, 0.22), bar + (0.22,), (1.0, 1.0, 0.22)]
     metals = [layout.find_layer(number, datatype) for datatype in (0, 2, 22, 23)]
     metals = [index for index in metals if index is not None]
     units = []
