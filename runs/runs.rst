@@ -93,3 +93,22 @@ area without filler cells.
      - 0
      - 0 markers
      - not measured
+   * - chip_route_2, reset synchronizers with their own multiplexer cell,
+       signals up to TopMetal1, new metal fill
+     - ee808d7
+     - chip, whole sign-off, drc failing on one rule (M5.k)
+     - 0.485
+     - 0.000
+     - 0.079
+     - 1, 15
+     - 0 markers, 1 deck rule
+     - 307,929
+   * - tile_route_1 B, the tile's sign-off repeated on the frozen RTL
+     - 948def4
+     - tile, SIGNOFF PASS
+     - 0.580
+     - 0.000
+     - 0.099
+     - 2, 3
+     - 0 markers, deck clean
+     - 255,161
