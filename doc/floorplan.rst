@@ -374,7 +374,7 @@ pin sides          host input pads on the west, host output pads on the east, th
                    with ``clk`` westmost; tile list pins on the outer edge within the corridors, all
                    other tile pins on the edges that face the channels
 routing layers     tile signals on Metal1 to Metal4, tile supply on Metal5, top signals up to
-                   TopMetal2
+                   TopMetal1, top clocks on TopMetal1 and TopMetal2
 scan chains        one chain through every scan flop of a tile; four chains at the chip, each
                    from ``scan_in[k]`` to ``scan_out[k]`` through exactly one tile
 =================  ===================================================================================

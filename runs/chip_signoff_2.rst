@@ -35,6 +35,20 @@ density. It now takes squares of 1 um, 1 um apart, alone, which by a count
 on the GDS leave it at 51 % over the die and at least 30.4 % in each
 window (commit 81f7747). Metal4, at 57.4 %, keeps the dense fill.
 
+The whole sign-off was then repeated at 81f7747, on the same routed
+layout with the new fill, and passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2318 s
+   Metal5     Density % = 51.31%  [Min = 35.00%,  Max = 60.00%]
+   SIGNOFF PASS sca_chip: 30 passed; not applicable: frozen, rebuilt,
+        faults, record
+
+Its figures equal those of the run at ee808d7 below, and ``--record``
+wrote them to runs/signoff.csv. The project's own checks that read the
+chip's sign-off run were repeated on it with the same results.
+
 An earlier fill of bars 0.2 and 0.3 um wide had broken the kit's extra
 rules for fill, at least 1 um wide and 0.42 um apart (MxFil.a1 and MxFil.b,
 some millions of markers on a deck run that was stopped). The fill since

@@ -112,3 +112,12 @@ area without filler cells.
      - 2, 3
      - 0 markers, deck clean
      - 255,161
+   * - chip_route_2, sparse fill on Metal5
+     - 81f7747
+     - chip, SIGNOFF PASS
+     - 0.485
+     - 0.000
+     - 0.079
+     - 1, 15
+     - 0 markers, deck clean
+     - 307,929
