@@ -25,6 +25,26 @@ puts "scan: one chain of [llength $flops] flops"
 
 # repair and legalize
 buffer_ports
+
+# Each input gets a diode beside its pin, so that the abstract carries the
+# pin's diode area and the chip's router counts the wire it adds outside
+# against a protected gate.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set diode [odb::dbInst_create $block $diode_master "pin_antenna_$diodes"]
+  [$diode findITerm A] connect $net
+  lassign [$bterm getFirstPinLocation] found x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+puts "place: $diodes diodes beside the input pins"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
