@@ -327,9 +327,11 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 15
 set diode_reach 100.0
 
-# repair on the extracted layout
+# Repair on the extracted layout. The detailed route after it took up to
+# 0.06 ns from the hold slack of SRAM data inputs at the fast corner, so
+# hold is repaired to 0.1 ns here.
 set eco_setup_margin 0.05
-set eco_hold_margin 0.05
+set eco_hold_margin 0.1
 set eco_limit_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
