@@ -84,9 +84,11 @@ Open points
 
 * The router's own antenna check, which counts the tile's gate area on
   every layer, lists 10 nets at tile inputs that sign-off's check passes.
-* Sign-off's hold slack in func at the fast corner comes from a removal
-  check of a bank's reset (+0.079 ns in this run, +0.009 ns on the layout
-  before the signal layers changed), with little margin.
+* Sign-off's hold slack at the fast corner, +0.079 ns in every mode, is
+  the hold check of an SRAM data input (``u_bank2.bank_data[18]`` to
+  ``A_DIN[18]``), with little margin. The removal check of a bank's reset
+  comes next at +0.156 ns. (An earlier version of this record named the
+  removal check as the worst; the report of the run names the SRAM input.)
 * Eight mutants survive the benches: 11, 93, 96 and 107 at the chip, 30,
   95, 110 and 111 at the tile. A bench run that stops ``clk`` through a
   reset catches 30 and 110, but needs the design's assertions switched off
