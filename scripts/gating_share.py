@@ -332,35 +332,32 @@ class Level:
         return 100.0 * self.own_gated / self.own_flops if self.own_flops else 0.0
 
 
-def share(arguments):
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--lib", action="append", default=[], help="Liberty file, repeatable")
-    parser.add_argument("--limit", type=float, default=LIMIT_PCT)
-    parser.add_argument("levels", nargs="+", metavar="TOP=NETLIST",
-                        help="levels from the lowest up; a level may instantiate those before it")
-    arguments = parser.parse_args(arguments)
-
+def measure(libraries, levels):
+    """count each level's flops behind clock gates; levels as TOP=NETLIST, lowest first"""
     cells = {}
-    for path in arguments.lib:
+    for path in libraries:
         read_liberty(path, cells)
     if not any(cell.is_gate for cell in cells.values()):
         raise ValueError("no clock gate cell in the Liberty files")
 
-    levels = {}
-    for item in arguments.levels:
+    counted = {}
+    for item in levels:
         top, _, path = item.partition("=")
         modules = Parser(tokens(Path(path).read_text())).modules()
         if top not in modules:
             raise ValueError(f"{path} has no module {top}")
-        level = Level(top, modules[top], cells, dict(levels))
+        level = Level(top, modules[top], cells, dict(counted))
         level.count()
         if level.unknown:
             print(f"{top}: cells without a model, taken as drivers of nothing: {' '.join(sorted(level.unknown))}")
         if level.own_flops == 0:
             raise ValueError(f"{top}: no flip-flops found in {path}")
-        levels[top] = level
+        counted[top] = level
+    return counted
 
-    failed = False
+
+def report(levels, limit):
+    """print the shares and return True when the whole chip is below the limit"""
     for name, level in levels.items():
         for root, number in sorted(level.by_root.items(), key=lambda item: -item[1])[:8]:
             print(f"{name}: {number} flops clocked from {root} without a gate")
@@ -369,9 +366,21 @@ def share(arguments):
     whole = list(levels.values())[-1]
     print(f"chip: {whole.gated} of {whole.flops} flops behind a clock gate")
     print(f"FIGURE gated_flops_pct {whole.share():.1f} chip")
-    if whole.share() < arguments.limit:
-        print(f"gating share {whole.share():.1f}% is below {arguments.limit:.0f}%")
-        failed = True
+    if whole.share() < limit:
+        print(f"gating share {whole.share():.1f}% is below {limit:.0f}%")
+        return True
+    return False
+
+
+def share(arguments):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lib", action="append", default=[], help="Liberty file, repeatable")
+    parser.add_argument("--limit", type=float, default=LIMIT_PCT)
+    parser.add_argument("levels", nargs="+", metavar="TOP=NETLIST",
+                        help="levels from the lowest up; a level may instantiate those before it")
+    arguments = parser.parse_args(arguments)
+
+    failed = report(measure(arguments.lib, arguments.levels), arguments.limit)
     print("GATING FAIL" if failed else "GATING PASS")
     return 1 if failed else 0
 

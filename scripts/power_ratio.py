@@ -10,6 +10,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import gating_share  # noqa: E402
 import netlist  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -27,6 +28,36 @@ STATES = ("T0", "T1", "TX", "TC")
 
 # least share of cell pins that the activity must reach
 ANNOTATED_SHARE = 0.95
+
+# drivers without parasitics allowed beyond the pad nets
+UNEXPLAINED_LIMIT = 0
+
+# tiles whose list pipelines run at half load and in idle (Specification,
+# Power), where full load runs all four
+ACTIVE_TILES = {"half": ("u_tile0", "u_tile1"), "idle": ()}
+
+# groups of the breakdown for the top's own cells, by the module that a
+# cell's name begins with
+MODULE_GROUPS = (
+    (r"u_bank\d+", "banks"),
+    (r"u_(sweep_ctrl|bcast_net)", "shared"),
+    (r"u_(host_rx|host_tx|packet_engine|clock_root|reset_\w+)", "always_on"),
+    (r"u_pad_ring", "pads"),
+)
+CLOCK_ROOT = "u_clock_root"
+BREAKDOWN = (
+    ("tiles_active", "active tiles"),
+    ("tiles_idle", "idle tiles"),
+    ("banks", "list banks, standard cells"),
+    ("clock", "clock trunk and tree at the top"),
+    ("shared", "sweep_ctrl and bcast_net"),
+    ("always_on", "always-on logic at the top"),
+    ("srams", "list banks, SRAMs"),
+    ("pads", "pads"),
+)
+STANDARD_GROUPS = ("tiles_active", "tiles_idle", "banks", "clock", "shared", "always_on")
+# relative difference allowed between the groups and the timer's own totals
+SUM_TOLERANCE = 1e-4
 
 
 class CannotRun(Exception):
@@ -189,6 +220,233 @@ def write_pin_saif(design, duration, nets, path):
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
 
+def spef_design(path):
+    """the design and date that a SPEF file names in its header"""
+    header = {}
+    with open(path) as spef:
+        for line in spef:
+            match = re.match(r'\*(DESIGN|DATE) "(.*)"', line)
+            if match:
+                header[match.group(1)] = match.group(2)
+            if line.startswith("*NAME_MAP") or len(header) == 2:
+                break
+    if "DESIGN" not in header:
+        raise CannotRun(f"{path} names no design")
+    return header["DESIGN"], header.get("DATE", "no date")
+
+
+class Grouping:
+    """the breakdown group of every library cell at the top"""
+
+    def __init__(self, design, clock_ports):
+        self.design = design
+        top = design.module(())
+        self.cells = {instance.name: design.cells[instance.master]
+                      for instance in top.instances if instance.master in design.cells}
+        self.clock = self.trace_clocks(clock_ports, top.port_bits())
+        self.group = {}
+        open_cells = []
+        for name, cell in self.cells.items():
+            group = self.direct(name, cell)
+            if group is not None:
+                self.group[name] = group
+            elif cell.pins:
+                open_cells.append(name)
+
+        # logic that synthesis or the layout named afresh goes with the cells
+        # that it feeds, else with those that drive it, else with those that
+        # share its input nets
+        for ways in (("loads",), ("loads", "drivers"), ("loads", "drivers", "siblings")):
+            while open_cells:
+                found = {}
+                for name in open_cells:
+                    for way in ways:
+                        votes = self.votes(name, way)
+                        if votes:
+                            found[name] = max(votes, key=votes.get)
+                            break
+                if not found:
+                    break
+                self.group.update(found)
+                open_cells = [name for name in open_cells if name not in found]
+        self.unowned = sorted(open_cells)
+        for name in self.unowned:
+            self.group[name] = "always_on"
+
+    def module_group(self, name):
+        if "." not in name:
+            return None
+        prefix = name.split(".")[0]
+        for pattern, group in MODULE_GROUPS:
+            if re.fullmatch(pattern, prefix):
+                return group
+        raise CannotRun(f"no group of the breakdown takes the top's {prefix}")
+
+    def direct(self, name, cell):
+        if not cell.sequential and not cell.combinational and cell.outputs():
+            return "srams"
+        if name in self.clock:
+            gate = self.clock[name]
+            if gate is None or gate.startswith(CLOCK_ROOT + "."):
+                return "clock"
+            return self.module_group(gate)
+        return self.module_group(name)
+
+    def nets(self, name, pins):
+        for pin in pins:
+            net = self.design.pin_net((), name, pin)
+            if net is not None:
+                yield net
+
+    def trace_clocks(self, ports, port_bits):
+        """clock network cells, each with the clock gate nearest above it"""
+        gates = {}
+        stack = []
+        for port in ports:
+            if port not in port_bits:
+                raise CannotRun(f"{port} is no port of the top")
+            stack.append((port, None))
+        seen = set()
+        while stack:
+            net, gate = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load in self.design.loads.get(((), net), []):
+                if load.instance == "":
+                    stack.append((load.pin, gate))
+                    continue
+                cell = self.cells.get(load.instance)
+                if cell is None or (cell.sequential and not cell.clock_gate):
+                    continue
+                outputs = self.nets(load.instance, cell.outputs())
+                if self.module_group(load.instance) == "pads":
+                    stack += [(net, gate) for net in outputs]
+                    continue
+                if not (cell.clock_gate or cell.combinational) or load.instance in gates:
+                    continue
+                here = load.instance if cell.clock_gate else gate
+                gates[load.instance] = here
+                stack += [(net, here) for net in outputs]
+        return gates
+
+    def votes(self, name, way):
+        cell = self.cells[name]
+        if way == "loads":
+            pins = [load for net in self.nets(name, cell.outputs())
+                    for load in self.design.loads.get(((), net), [])]
+        elif way == "drivers":
+            pins = [driver for net in self.nets(name, cell.inputs())
+                    for driver in self.design.drivers.get(((), net), [])]
+        else:
+            pins = [load for net in self.nets(name, cell.inputs())
+                    for load in self.design.loads.get(((), net), []) if load.instance != name]
+        votes = {}
+        for pin in pins:
+            group = self.group.get(pin.instance)
+            if group == "srams":
+                group = "banks"
+            if group is not None and group != "pads":
+                votes[group] = votes.get(group, 0) + 1
+        return votes
+
+    def members(self, group):
+        return [name for name, each in self.group.items() if each == group]
+
+
+def write_groups(grouping, tiles, path):
+    """the Tcl list of groups for the timer, with the number of cells that each must report"""
+    expected = {}
+    lines = ["set power_groups {"]
+    for tile in tiles:
+        expected[tile] = sum(1 for scope, _ in grouping.design.leaf_cells() if scope[:1] == (tile,))
+        lines.append(f"  {tile} {{{tile}}}")
+    for group, _ in BREAKDOWN:
+        names = grouping.members(group)
+        if group.startswith("tiles_") or not names:
+            continue
+        expected[group] = len(names)
+        lines.append(f"  {group} {{" + " ".join("{" + name + "}" for name in names) + "}")
+    lines.append("}")
+    Path(path).write_text("\n".join(lines) + "\n")
+    return expected
+
+
+def read_group(path, expected):
+    """total power of one group's report, which lists each of its cells"""
+    if not Path(path).is_file():
+        raise CannotRun(f"the timer wrote no {path.name}")
+    rows = 0
+    total = 0.0
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 5 and re.fullmatch(r"-?\d\.\d+e[-+]\d+", words[3]):
+            rows += 1
+            total += float(words[3])
+        elif words and not (set(line.strip()) == {"-"} or words[0] in ("Internal", "Power")):
+            raise CannotRun(f"{path.name}: cannot read '{line.strip()}'")
+    if rows != expected:
+        raise CannotRun(f"{path.name} reports {rows} cells of {expected}")
+    return total
+
+
+# parasitics
+
+def read_drivers(path):
+    """drivers without parasitics and those with them in part, as the timer lists them"""
+    if not Path(path).is_file():
+        raise CannotRun(f"the timer wrote no {path.name}")
+    lists = {}
+    current = None
+    for line in Path(path).read_text().splitlines():
+        match = re.fullmatch(r"Found (\d+) (partially )?unannotated drivers\.", line.strip())
+        if match:
+            current = "partial" if match.group(2) else "none"
+            lists[current] = (int(match.group(1)), [])
+        elif line.startswith(" ") and line.strip() and current is not None:
+            lists[current][1].append(line.strip().replace("\\", ""))
+        elif line.strip():
+            raise CannotRun(f"{path.name}: cannot read '{line.strip()}'")
+    for kind in ("none", "partial"):
+        if kind not in lists or lists[kind][0] != len(lists[kind][1]):
+            raise CannotRun(f"{path.name}: the list of drivers is missing or cut short")
+    return lists["none"][1] + lists["partial"][1]
+
+
+def check_annotation(work, grouping, levels, top):
+    """print how many drivers of each level have parasitics, and stop where one lacks them beyond the pad nets"""
+    def level_of(pin):
+        head = pin.split("/")[0]
+        return head if "/" in pin and head in levels else top
+
+    def pad_net(pin):
+        # A port's bond pad abuts its pad cell, so the net between them has
+        # no wire and the extraction writes nothing for it.
+        if "/" not in pin:
+            return True
+        instance, _, name = pin.rpartition("/")
+        return name == "pad" and grouping.group.get(instance) == "pads"
+
+    every = read_drivers(work / "drivers.txt")
+    missing = read_drivers(work / "unannotated.txt")
+    print(f"{'parasitics':<22}{'drivers':>9}{'annotated':>11}{'pad nets':>10}{'other':>7}")
+    unexplained = []
+    for level in [top] + list(levels):
+        drivers = sum(1 for pin in every if level_of(pin) == level)
+        bare = [pin for pin in missing if level_of(pin) == level]
+        pads = [pin for pin in bare if level == top and pad_net(pin)]
+        other = [pin for pin in bare if pin not in pads]
+        name = level if level == top else f"{level} ({levels[level]})"
+        print(f"{name:<22}{drivers:>9}{drivers - len(bare):>11}{len(pads):>10}{len(other):>7}")
+        if drivers == 0:
+            raise CannotRun(f"the timer lists no drivers in {level}")
+        unexplained += other
+    for pin in unexplained[:10]:
+        print(f"  without parasitics: {pin}")
+    if len(unexplained) > UNEXPLAINED_LIMIT:
+        raise CannotRun(f"{len(unexplained)} drivers have no parasitics beyond the pad nets")
+
+
 def run_timer(command, environment, work, timeout):
     words = shlex.split(command) + [str(STA_SCRIPT)]
     if shutil.which(words[0]) is None:
@@ -217,11 +475,17 @@ def read_reports(lines, tests):
             reports[words[2]] = current
         elif line.startswith("power end "):
             current = None
-        elif current is not None and words:
-            if words[0] in GROUPS and len(words) >= 5:
-                current["groups"][words[0]] = float(words[4])
-            elif words[0] in ("saif", "unannotated") and len(words) == 2:
-                current[words[0]] = int(words[1])
+        elif current is None or not words or re.search(r"\.rpt\b", line):
+            # the timer may name each group's report file as it writes it
+            continue
+        elif words[0] in GROUPS and len(words) == 6:
+            current["groups"][words[0]] = float(words[4])
+        elif words[0] in ("saif", "unannotated") and len(words) == 2:
+            current[words[0]] = int(words[1])
+        elif not (re.fullmatch(r"Annotated \d+ pin activities\.", line.strip())
+                  or words[0] in ("Group", "Power") or set(line.strip()) == {"-"}
+                  or all(re.fullmatch(r"\d+\.\d%", word) for word in words)):
+            raise CannotRun(f"cannot read the power report line '{line.strip()}'")
     for test in tests:
         report = reports.get(test)
         if report is None or any(group not in report["groups"] for group in GROUPS):
@@ -242,8 +506,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="typical views of cells, pads and SRAMs")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--top-spef", help="parasitics of the top's own nets")
-    parser.add_argument("--block-spef", nargs="*", default=[], help="MODULE=FILE, read for every instance")
+    parser.add_argument("--top-spef", required=True, help="parasitics of the top's own nets")
+    parser.add_argument("--block-spef", nargs="+", required=True, help="MODULE=FILE, read for every instance")
+    parser.add_argument("--clock-ports", nargs="+", default=["clk", "host_in_clk"])
     parser.add_argument("--models", nargs="+", default=[])
     parser.add_argument("--bench", default="tb/sca_chip_tb.sv")
     parser.add_argument("--simulator", required=True, help="command line with {files} and {top}")
@@ -258,7 +523,7 @@ def main():
     arguments = parser.parse_args()
     try:
         return run(arguments)
-    except (CannotRun, netlist.NetlistError, OSError, ValueError) as error:
+    except (CannotRun, netlist.NetlistError, OSError, ValueError, IndexError) as error:
         print(f"power ratio: {error}")
         print("POWER NOT RUN")
         return NOT_RUN
@@ -270,10 +535,15 @@ def run(arguments):
     work.mkdir(parents=True, exist_ok=True)
     spefs = [entry.split("=", 1) for entry in arguments.block_spef]
     files = arguments.netlist + arguments.liberty + arguments.lef + arguments.models + [arguments.sdc]
-    files += [path for _, path in spefs] + ([arguments.top_spef] if arguments.top_spef else [])
+    files += [path for _, path in spefs] + [arguments.top_spef]
     for path in files:
         if not Path(path).is_file():
             raise CannotRun(f"{path} is missing")
+    for module, path in [(arguments.top, arguments.top_spef)] + spefs:
+        design_name, date = spef_design(path)
+        if design_name != module:
+            raise CannotRun(f"{path} holds the parasitics of {design_name}, not of {module}")
+        print(f"parasitics of {module}: {path} ({date})")
 
     roles = dict(entry.split("=", 1) for entry in arguments.runs)
     if sorted(roles) != ["full", "half", "idle"]:
@@ -295,8 +565,34 @@ def run(arguments):
     listing.write_text("".join(f"{Path(path).resolve()}\n"
                                for path in [arguments.bench] + arguments.netlist + arguments.models))
 
+    # gating share of the same netlists
+    defining = {}
+    for path in arguments.netlist:
+        for module in re.findall(r"^\s*module\s+(\S+?)\s*[(;#]", Path(path).read_text(), re.M):
+            defining.setdefault(module, path)
+    levels = [f"{module}={defining[module]}" for module, _ in spefs] + [f"{arguments.top}={defining[arguments.top]}"]
+    print("gating share of these netlists:")
+    gating_low = gating_share.report(gating_share.measure(arguments.liberty, levels), gating_share.LIMIT_PCT)
+
+    # breakdown groups
+    blocks = {}
+    for module, _ in spefs:
+        instances = sorted(child[-1] for child, name in design.scopes.items() if name == module and len(child) == 1)
+        if not instances:
+            raise CannotRun(f"no instance of {module} in {arguments.top}")
+        blocks.update((instance, module) for instance in instances)
+    for role, tiles in ACTIVE_TILES.items():
+        if not set(tiles) <= set(blocks):
+            raise CannotRun(f"the active tiles of {role} are not all instances of the top")
+    grouping = Grouping(design, arguments.clock_ports)
+    expected = write_groups(grouping, list(blocks), work / "groups.tcl")
+    if grouping.unowned:
+        print(f"{len(grouping.unowned)} cells of the top neither feed nor are driven by a grouped cell, "
+              f"and count as always-on logic (such as {grouping.unowned[0]})")
+
     # activity over each run's power window
     activity = []
+    seconds_of = {}
     for test in sorted(set(roles.values())):
         plusargs = [f"+test={test}"]
         figures, seconds = simulate(arguments.simulator, listing, work, test, plusargs, {}, arguments.timeout)
@@ -320,30 +616,33 @@ def run(arguments):
         written, missing = write_pin_saif(design, duration, nets, pins)
         print(f"run {test}: window {start} to {end} ns, {written} cell pins, {missing} without activity, "
               f"three simulations in {seconds:.0f} s")
+        seconds_of[test] = seconds
         activity += [test, str(pins)]
         for edge in ("from", "to"):
             (work / f"{test}_{edge}.saif").unlink()
 
     # power at the typical corner
-    blocks = []
-    for module, path in spefs:
-        instances = [child[-1] for child, name in design.scopes.items() if name == module and len(child) == 1]
-        if not instances:
-            raise CannotRun(f"no instance of {module} in {arguments.top}")
-        blocks += [value for name in instances for value in (name, str(Path(path).resolve()))]
-    if arguments.top_spef:
-        blocks += ["-", str(Path(arguments.top_spef).resolve())]
+    parasitics = []
+    for instance, module in blocks.items():
+        parasitics += [instance, str(Path(dict(spefs)[module]).resolve())]
+    parasitics += ["-", str(Path(arguments.top_spef).resolve())]
     environment = {
         "POWER_LEF": " ".join(str(Path(path).resolve()) for path in arguments.lef),
         "POWER_LIBERTY": " ".join(str(Path(path).resolve()) for path in arguments.liberty),
         "POWER_NETLIST": " ".join(str(Path(path).resolve()) for path in arguments.netlist),
         "POWER_TOP": arguments.top,
-        "POWER_SPEF": " ".join(blocks),
+        "POWER_SPEF": " ".join(parasitics),
         "POWER_SDC": str(Path(arguments.sdc).resolve()),
         "POWER_SCOPE": "/".join(SCOPE),
         "POWER_ACTIVITY": " ".join(activity),
+        "POWER_GROUPS": str(work / "groups.tcl"),
     }
+    for stale in list(work.glob("*.rpt")) + [work / "drivers.txt", work / "unannotated.txt"]:
+        stale.unlink(missing_ok=True)
+    timer_started = time.time()
     lines = run_timer(arguments.timer, environment, work, arguments.timeout)
+    print(f"power analysis: {time.time() - timer_started:.0f} s")
+    check_annotation(work, grouping, blocks, arguments.top)
     reports = read_reports(lines, set(roles.values()))
 
     failures = []
@@ -365,26 +664,69 @@ def run(arguments):
     if standard["full"] <= 0.0:
         raise CannotRun("full-load standard-cell power is zero")
 
+    breakdown = {}
+    for role in ("full", "half", "idle"):
+        test = roles[role]
+        totals = {group: read_group(work / f"{test}.{group}.rpt", count) for group, count in expected.items()}
+        active = set(blocks) if role == "full" else set(ACTIVE_TILES[role])
+        values = {group: totals.get(group, 0.0) for group, _ in BREAKDOWN}
+        values["tiles_active"] = sum(totals[tile] for tile in blocks if tile in active)
+        values["tiles_idle"] = sum(totals[tile] for tile in blocks if tile not in active)
+        groups = reports[test]["groups"]
+        for mine, theirs in ((sum(values.values()), groups["Total"]), (values["srams"], groups["Macro"]),
+                             (values["pads"], groups["Pad"])):
+            if abs(mine - theirs) > SUM_TOLERANCE * groups["Total"]:
+                raise CannotRun(f"{test}: the groups give {mine:.6e} W where the timer gives {theirs:.6e} W")
+        print(f"tiles at {role} ({test}): " + ", ".join(f"{tile} {totals[tile] * 1e3:.3f} mW" for tile in blocks))
+        breakdown[role] = values
+    table = breakdown_table(breakdown, standard, roles, blocks)
+    for line in table:
+        print(line)
+    (work / "breakdown.rst").write_text("\n".join(table) + "\n")
+
     for role in ("idle", "half"):
         ratio = 100.0 * standard[role] / standard["full"]
         print(f"FIGURE {FIGURES[role]} {ratio:.1f}")
         if ratio > LIMITS[role]:
             failures.append(f"{role}/full {ratio:.1f} % exceeds {LIMITS[role]:.0f} %")
+    if gating_low:
+        failures.append("the gating share of the netlists is below its limit")
 
-    bare = [scope for scope, module in design.scopes.items()
-            if (scope and module not in dict(spefs)) or (not scope and not arguments.top_spef)]
-    for scope in bare:
-        notes.append(f"{'/'.join(scope) or arguments.top} has no parasitics, so its nets carry pin loads only and "
-                     "the standard-cell figures and both ratios are estimates")
     notes.append("SRAM power comes from the macro's typical Liberty tables, pad power from the SDC's board loads; "
                  "neither enters the ratios")
     for note in notes:
         print(f"note: {note}")
+    print("simulations: " + ", ".join(f"{test} {seconds:.0f} s" for test, seconds in seconds_of.items()))
     print(f"power ratio: {time.time() - started:.0f} s")
     for failure in failures:
         print(failure)
     print("POWER FAIL" if failures else "POWER PASS")
     return FAILED if failures else PASSED
+
+
+def breakdown_table(breakdown, standard, roles, blocks):
+    """the breakdown as a table, each group in mW and as a share of full-load standard-cell power"""
+    label_width = max(len(label) for _, label in BREAKDOWN) + 2
+    columns = ["full mW", "half mW", "idle mW", "half %", "idle %"]
+    rule = "=" * label_width + "".join("  " + "=" * 9 for _ in columns)
+    lines = [rule, f"{'group':<{label_width}}" + "".join(f"  {column:>9}" for column in columns), rule]
+
+    def row(label, values, share):
+        cells = [f"{values[role] * 1e3:9.3f}" for role in ("full", "half", "idle")]
+        cells += [f"{100.0 * values[role] / standard['full']:9.1f}" if share else f"{'':>9}" for role in ("half", "idle")]
+        return (f"{label:<{label_width}}" + "".join(f"  {cell}" for cell in cells)).rstrip()
+
+    for group, label in BREAKDOWN:
+        lines.append(row(label, {role: breakdown[role][group] for role in breakdown}, group in STANDARD_GROUPS))
+    lines.append(row("standard cells", standard, True))
+    lines.append(row("total", {role: sum(breakdown[role].values()) for role in breakdown}, False))
+    lines.append(rule)
+    active = {role: sorted(blocks) if role == "full" else list(ACTIVE_TILES[role]) for role in roles}
+    lines.append("")
+    lines.append("Runs: " + ", ".join(f"{role} from {test}" for role, test in roles.items()) + ". Active tiles: "
+                 + "; ".join(f"{role} {' '.join(active[role]) or 'none'}" for role in ("full", "half", "idle"))
+                 + ". The shares are of full-load standard-cell power, which the ratios compare.")
+    return lines
 
 
 if __name__ == "__main__":

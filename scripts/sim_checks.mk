@@ -1,13 +1,10 @@
 CHECKS2_DIR := $(BUILD)/checks2
 
-# the chip is taken from its final netlist and parasitics once the flow has
-# written them, else from its placed netlist, with parasitics estimated from
-# the placement; the tiles are their own final netlists
+# the scan shift takes the chip's final netlist once the flow has written
+# it, else its placed netlist; the tiles are their own final netlists
 CHIP_FINAL := $(CHIP_DIR)/final/sca_chip
 CHIP_PLACED := $(CHIP_DIR)/place/sca_chip
-CHIP_PLACED_SPEF := $(CHECKS2_DIR)/sca_chip_place.spef
 CHIP_GATES = $(if $(wildcard $(CHIP_FINAL).v),$(CHIP_FINAL).v,$(CHIP_PLACED).v)
-CHIP_GATES_SPEF = $(if $(wildcard $(CHIP_FINAL).v),$(CHIP_FINAL).spef,$(CHIP_PLACED_SPEF))
 TILE_GATES := $(TILE_FINAL).v
 
 IO_LIB_TYP := $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
@@ -21,14 +18,19 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST)' --models
 SCAN_SHIFT_CHIP = $(SCAN_SHIFT) --level chip --netlist $(CHIP_GATES) $(TILE_GATES)
 
 # power ratios
+# The final netlists are timed with the sign-off runs' own extraction at the
+# typical corner, from the out folders of signoff-tile and signoff-chip. A
+# missing file stops the check, and no estimated or older parasitics are
+# taken in its place.
+POWER_CORNER := typ_1p20V_25C
+POWER_CHIP_SPEF = $(CHIP_SIGNOFF)/parasitics/$(POWER_CORNER).spef
+POWER_TILE_SPEF = $(TILE_SIGNOFF)/parasitics/$(POWER_CORNER).spef
 POWER_RATIO = python3 scripts/power_ratio.py --simulator '$(SIM_NETLIST)' --activity-simulator '$(SIM_ACTIVITY)' \
-  --timer '$(PNR)' --netlist $(CHIP_GATES) $(TILE_GATES) --liberty $(GATE_LIBS) --lef $(GATE_LEFS) \
-  --models $(GATE_MODELS) --sdc $(CHIP_SDC) --block-spef sca_tile=$(TILE_FINAL).spef --top-spef $(CHIP_GATES_SPEF) \
-  $(if $(wildcard $(CHIP_FINAL).v),,--note 'the top is its placed netlist, without a clock tree, and its parasitics \
-  are estimated from the placement, so both ratios are estimates')
+  --timer '$(PNR)' --netlist $(CHIP_FINAL).v $(TILE_GATES) --liberty $(GATE_LIBS) --lef $(GATE_LEFS) \
+  --models $(GATE_MODELS) --sdc $(CHIP_SDC) --block-spef sca_tile=$(POWER_TILE_SPEF) --top-spef $(POWER_CHIP_SPEF)
 
 .PHONY: scan-shift scan-shift-tile scan-shift-chip scan-shift-bad power-ratio power-ratio-bad sim-checks
-scan-shift-tile scan-shift-chip scan-shift-bad power-ratio power-ratio-bad $(CHIP_PLACED_SPEF): THREADS = 2
+scan-shift-tile scan-shift-chip scan-shift-bad power-ratio power-ratio-bad: THREADS = 2
 
 scan-shift-tile:
 	@mkdir -p $(CHECKS2_DIR)
@@ -51,17 +53,12 @@ scan-shift-bad:
 	@grep -q '^reset asserted mid-shift' $(CHECKS2_DIR)/scan_shift_bad.log
 	@echo "scan-shift-bad: failed as it must"
 
-$(CHIP_PLACED_SPEF): $(CHIP_PLACED).def
-	@mkdir -p $(CHECKS2_DIR)
-	env PARASITICS_LEF="$(GATE_LEFS) $(TILE_LEF)" PARASITICS_LIBERTY="$(GATE_LIBS)" PARASITICS_DEF=$< \
-	  PARASITICS_RC=$(RC_TCL) PARASITICS_SPEF=$@ $(PNR) scripts/place_parasitics.tcl > $(CHECKS2_DIR)/place_parasitics.log
-
-power-ratio: $(CHIP_GATES_SPEF)
+power-ratio:
 	@mkdir -p $(CHECKS2_DIR)
 	$(POWER_RATIO) --work $(CHECKS2_DIR)/power | tee $(CHECKS2_DIR)/power_ratio.log
 
 # the bad case takes the workload's activity for idle and half load
-power-ratio-bad: $(CHIP_GATES_SPEF)
+power-ratio-bad:
 	@mkdir -p $(CHECKS2_DIR)
 	@status=0; $(POWER_RATIO) --work $(CHECKS2_DIR)/power_bad --case tests/cases/power_ratio_bad.txt \
 	  > $(CHECKS2_DIR)/power_ratio_bad.log || status=$$?; \
