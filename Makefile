@@ -91,15 +91,19 @@ SIGNOFF_CHECKS := signoff-tile signoff-chip check-floorplan flat-timing-chip clo
   reset-xcheck-netlist flat-timing-bad clock-insertion-bad current-density-bad scan-shift-bad \
   power-ratio-bad reset-xcheck-bad gating-share-bad
 
+# SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
+
 signoff:
-	$(MAKE) tile-finish tile-views tile-abstract chip-gds chip-picture
+	$(MAKE) tile-finish tile-views tile-abstract tile-picture chip-gds chip-picture
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 signoff-tile: tile-finish tile-views
-	signoff run signoff/sca_tile.toml --out $(BUILD)/sca_tile/so_full
+	signoff run signoff/sca_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(TILE_SIGNOFF)
 
 signoff-chip: chip-gds
-	signoff run signoff/sca_chip.toml --out $(BUILD)/signoff/sca_chip
+	signoff run signoff/sca_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(CHIP_SIGNOFF)
 
 clean:
 	rm -rf $(BUILD)/sca_tile $(BUILD)/sca_chip
