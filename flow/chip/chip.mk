@@ -14,11 +14,11 @@ OPENROAD := openroad -no_init -no_splash -exit
 CHIP_TILE_LEF := $(CHIP_DIR)/tile/sca_tile.lef
 CHIP_ENV = env PNR_HOOKS=$(CHIP_PNR_HOOKS) TILE_LEF=$(abspath $(CHIP_TILE_LEF)) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) CHIP_SDC=$(abspath $(CHIP_SDC))
 
-CHIP_TARGETS := synth-chip chip-floorplan chip-macros chip-regions chip-pdn chip-place chip-cts chip-route chip-finish chip-gds \
+CHIP_TARGETS := synth-chip chip-floorplan chip-macros chip-regions chip-pdn chip-place chip-cts chip-route chip-eco chip-finish chip-gds \
   chip-picture check-floorplan check-floorplan-chip check-floorplan-tile check-floorplan-bad ci-chip
 .PHONY: $(CHIP_TARGETS)
 $(CHIP_TARGETS): THREADS = 4
-chip-route chip-finish: THREADS = 8
+chip-route chip-eco chip-finish: THREADS = 8
 
 # The tile is a black box here: its LEF places it and its Liberty, once the
 # tile flow writes one, times the paths into it. Synthesis reads a box made
@@ -88,11 +88,22 @@ chip-route: chip-cts
 	  $(CHIP_ENV) $(PNR) flow/chip/route.tcl
 	@grep -E '^(route|global|repair|diodes):' $(CHIP_LOGS)/route.log || true
 
+# repair of what the extracted layout still fails, in every mode at both
+# corners; a clean layout passes through unchanged
+chip-eco: chip-route
+	@$(STAGE) chip-eco $(CHIP_LOGS)/eco.log "$(CHIP_DIR)/eco/sca_chip.odb $(CHIP_DIR)/eco/sca_chip.def" \
+	  "$(CHIP_DIR)/route/sca_chip.odb $(CHIP_SDC) $(TILE_DIR)/views/sca_tile_slow.lib $(TILE_DIR)/views/sca_tile_fast.lib \
+	  flow/chip/eco.tcl flow/chip/scan.tcl flow/chip/fences.tcl flow/chip/modes.tcl constraints/sca_chip_shift.sdc \
+	  constraints/sca_chip_capture.sdc $(CHIP_COMMON)" \
+	  $(CHIP_ENV) ECO_IN=$(CHIP_DIR)/route/sca_chip ECO_OUT=$(CHIP_DIR)/eco/sca_chip ECO_REPORTS=$(CHIP_REPORTS) \
+	  $(PNR) flow/chip/eco.tcl
+	@grep -E '^eco: (nothing|repaired|failed)' $(CHIP_LOGS)/eco.log
+
 # final database, DEF, netlists and parasitics
-chip-finish: chip-route
+chip-finish: chip-eco
 	@$(STAGE) chip-finish $(CHIP_LOGS)/finish.log \
 	  "$(CHIP_DIR)/final/sca_chip.odb $(CHIP_DIR)/final/sca_chip.def $(CHIP_DIR)/final/sca_chip.v $(CHIP_DIR)/final/sca_chip.spef" \
-	  "$(CHIP_DIR)/route/sca_chip.odb $(CHIP_SDC) flow/chip/finish.tcl flow/chip/modes.tcl \
+	  "$(CHIP_DIR)/eco/sca_chip.odb $(CHIP_SDC) flow/chip/finish.tcl flow/chip/modes.tcl \
 	  constraints/sca_chip_shift.sdc constraints/sca_chip_capture.sdc $(CHIP_COMMON)" \
 	  $(CHIP_ENV) $(PNR) flow/chip/finish.tcl
 	@grep -E '^finish:' $(CHIP_LOGS)/finish.log || true

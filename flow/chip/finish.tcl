@@ -9,7 +9,7 @@ foreach lib [concat $slow_libs [list $tile_lib]] {
 foreach lib [concat $fast_libs [list $tile_lib_fast]] {
   read_liberty -corner fast $lib
 }
-read_db $build/route/$design.odb
+read_db $build/eco/$design.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 

@@ -11,6 +11,7 @@ TILE_PDN := $(TILE_DIR)/2_pdn
 TILE_PLACE := $(TILE_DIR)/3_place
 TILE_CTS := $(TILE_DIR)/4_cts
 TILE_ROUTE := $(TILE_DIR)/5_route
+TILE_ECO := $(TILE_DIR)/6_eco
 TILE_FINAL := $(TILE_DIR)/final/sca_tile
 TILE_LEF := $(TILE_DIR)/views/sca_tile.lef
 TILE_REPORTS := $(TILE_DIR)/reports
@@ -18,14 +19,14 @@ TILE_LOGS := $(TILE_DIR)/logs
 TILE_COMMON := flow/tile/settings.tcl flow/tile/scan.tcl $(PNR_HOOKS) $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW)
 
 # stage whose database gives the abstract
-TILE_ABSTRACT_STAGE ?= route
+TILE_ABSTRACT_STAGE ?= eco
 TILE_ABSTRACT_DB = $(TILE_$(call uppercase,$(TILE_ABSTRACT_STAGE)))
 
 # outline for the chip floorplan, read from the tile's settings
 TILE_WIDTH := $(shell sed -n 's/^set TILE_WIDTH //p' flow/tile/settings.tcl)
 TILE_HEIGHT := $(shell sed -n 's/^set TILE_HEIGHT //p' flow/tile/settings.tcl)
 
-.PHONY: synth-tile tile-floorplan tile-pdn tile-place tile-cts tile-route tile-finish tile-abstract tile-views \
+.PHONY: synth-tile tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-finish tile-abstract tile-views tile-picture \
   signoff-tile-layout ci-flow eq-tile early-tile
 
 synth-tile:
@@ -71,13 +72,22 @@ tile-route: tile-cts
 	  $(PNR) flow/tile/route.tcl
 	@grep -E '^(route:|worst slack|tns)' $(TILE_LOGS)/5_route.log
 
+# repair of what the extracted layout still fails, in every mode at both
+# corners; a clean layout passes through unchanged
+tile-eco: tile-route
+	@$(STAGE) tile-eco $(TILE_LOGS)/6_eco.log "$(TILE_ECO).odb $(TILE_ECO).def" \
+	  "$(TILE_ROUTE).odb $(TILE_SDC) $(TILE_SDC_SHIFT) flow/tile/eco.tcl $(TILE_COMMON) $(LIB_FAST) $(RC_TCL) $(RCX_RULES)" \
+	  env TILE_IN=$(TILE_ROUTE) TILE_OUT=$(TILE_ECO) TILE_SDC=$(TILE_SDC) TILE_SDC_SHIFT=$(TILE_SDC_SHIFT) \
+	  TILE_REPORTS=$(TILE_REPORTS) $(PNR) flow/tile/eco.tcl
+	@grep -E '^eco: (nothing|repaired|failed)' $(TILE_LOGS)/6_eco.log
+
 # final database, DEF, netlists, parasitics and GDS
-tile-finish: tile-route
+tile-finish: tile-eco
 	@mkdir -p $(dir $(TILE_FINAL))
 	@$(STAGE) tile-finish $(TILE_LOGS)/6_finish.log \
 	  "$(TILE_FINAL).odb $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef" \
-	  "$(TILE_ROUTE).odb $(TILE_SDC) flow/tile/finish.tcl $(TILE_COMMON) $(LIB_FAST) $(RCX_RULES)" \
-	  env TILE_IN=$(TILE_ROUTE) TILE_FINAL=$(TILE_FINAL) TILE_SDC=$(TILE_SDC) TILE_REPORTS=$(TILE_REPORTS) \
+	  "$(TILE_ECO).odb $(TILE_SDC) flow/tile/finish.tcl $(TILE_COMMON) $(LIB_FAST) $(RCX_RULES)" \
+	  env TILE_IN=$(TILE_ECO) TILE_FINAL=$(TILE_FINAL) TILE_SDC=$(TILE_SDC) TILE_REPORTS=$(TILE_REPORTS) \
 	  $(PNR) flow/tile/finish.tcl
 	@$(STAGE) tile-gds $(TILE_LOGS)/6_gds.log "$(TILE_FINAL).gds" \
 	  "$(TILE_FINAL).def flow/tile/gds.py $(TECH_LEF) $(CELL_LEF) $(LAYER_MAP) $(CELL_GDS)" \
@@ -102,6 +112,14 @@ tile-views: tile-finish
 	    TILE_VIEW=$(TILE_DIR)/views/sca_tile_$$name.lib TILE_VIEW_SDC=$(TILE_LOGS)/views_$$name.sdc \
 	    $(PNR) flow/tile/views.tcl || exit 1; \
 	done
+
+TILE_PICTURE := $(TILE_DIR)/sca_tile.png
+
+# save_image writes nothing in the offscreen GUI, so the picture is drawn
+# without it
+tile-picture: tile-finish
+	env PICTURE_DEF=$(TILE_FINAL).def PICTURE_FILE=$(abspath $(TILE_PICTURE)) $(filter-out -gui,$(PICTURE)) flow/tile/picture.tcl
+	@echo "tile-picture: $(TILE_PICTURE)"
 
 # sign-off's layout checks, short of DRC and LVS
 TILE_LAYOUT_CHECKS := slack,electrical,clocks,placement,routing,antenna,grid

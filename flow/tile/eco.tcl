@@ -1,0 +1,266 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set started [clock seconds]
+set modes {func shift}
+define_corners {*}$corners
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_liberty -corner slow $::env(LIB_SLOW)
+read_liberty -corner fast $::env(LIB_FAST)
+read_db $::env(TILE_IN).odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# func in the corners' own scenes, shift in scenes of its own
+set_mode func
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+read_sdc -mode shift $::env(TILE_SDC_SHIFT)
+define_scene shift_slow -mode shift -liberty $::env(LIB_SLOW)
+define_scene shift_fast -mode shift -liberty $::env(LIB_FAST)
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+
+source $::env(RC_TCL)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+set reports $::env(TILE_REPORTS)
+file mkdir $reports
+set out $::env(TILE_OUT)
+file mkdir [file dirname $out]
+
+proc scene_of {mode corner} {
+  return [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+}
+
+# extraction as at the finish stage, for every scene
+proc extract {base} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $base.spef
+  foreach mode $::modes {
+    foreach corner $::corners {
+      read_spef -corner [scene_of $mode $corner] $base.spef
+    }
+  }
+}
+
+# Failing checks of the loaded layout in every scene, with their reports.
+# Setup and hold count endpoints, the limits pins, each once however many
+# scenes it fails in, and antennas count nets.
+proc eco_check {stage} {
+  global modes corners reports
+  set figures [dict create setup_wns 1e9 hold_wns 1e9]
+  set failing [dict create setup {} hold {} slew {} capacitance {} fanout {}]
+  foreach mode $modes {
+    set_mode $mode
+    foreach corner $corners {
+      set scene [scene_of $mode $corner]
+      set setup [sta::worst_slack -max -scene $scene]
+      set hold [sta::worst_slack -min -scene $scene]
+      puts [format "eco: %s %s %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $stage $mode $corner \
+        $setup [sta::total_negative_slack -max -scene $scene] $hold [sta::total_negative_slack -min -scene $scene]]
+      dict set figures setup_wns [expr {min([dict get $figures setup_wns], $setup)}]
+      dict set figures hold_wns [expr {min([dict get $figures hold_wns], $hold)}]
+      set report $reports/eco_${stage}_$scene.txt
+      report_check_types -scenes $scene -violators -format end -max_delay -min_delay -recovery -removal \
+        -clock_gating_setup -clock_gating_hold -max_slew -max_capacitance -max_fanout -digits 3 > $report
+      set kind ""
+      set handle [open $report]
+      foreach line [split [read $handle] \n] {
+        if {[regexp {^(max|min)_delay/} $line -> side]} {
+          set kind [expr {$side eq "max" ? "setup" : "hold"}]
+        } elseif {[regexp {^max (slew|capacitance|fanout)$} $line -> name]} {
+          set kind $name
+        } elseif {$kind ne "" && [regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+          dict set failing $kind $name 1
+        }
+      }
+      close $handle
+    }
+  }
+  set_mode func
+  dict for {kind names} $failing {
+    dict set figures $kind [dict size $names]
+  }
+  dict set figures antennas [check_antennas -report_file $reports/eco_${stage}_antennas.txt]
+  return $figures
+}
+
+proc failures {figures} {
+  set count 0
+  foreach kind {setup hold slew capacitance fanout antennas} {
+    incr count [dict get $figures $kind]
+  }
+  return $count
+}
+
+proc summary {figures} {
+  dict with figures {
+    return [format "setup wns %.3f ns on %d endpoints, hold wns %.3f ns on %d, slew %d, capacitance %d,\
+      fanout %d, antennas %d" $setup_wns $setup $hold_wns $hold $slew $capacitance $fanout $antennas]
+  }
+}
+
+# markers of a DRC report
+proc count_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set open [open $report]
+  set count [regexp -all -line {^violation type} [read $open]]
+  close $open
+  return $count
+}
+
+# the DEF goes out ahead of extraction, which drops the router's patches
+write_def $out.def
+extract $out
+set before [eco_check before]
+if {[failures $before] == 0} {
+  file copy -force $::env(TILE_IN).odb $out.odb
+  puts "eco: nothing to repair, [summary $before], in [expr {[clock seconds] - $started}] s"
+  exit 0
+}
+puts "eco: to repair, [summary $before]"
+
+# cells and connections ahead of the repair
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc pins_of {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+set connections {}
+foreach net [$block getNets] {
+  dict set connections [$net getName] [pins_of $net]
+}
+set fill [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_fill_*]]
+
+# Only the kinds that fail are repaired, so that a clean part of the layout
+# keeps its cells. Hold follows any setup repair, which may shorten paths.
+remove_fillers
+global_route -start_incremental
+dict with before {
+  if {$slew + $capacitance + $fanout > 0} {
+    repair_design
+  }
+  if {$setup > 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {$setup + $hold > 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+
+# Cells that the repair left as they were are locked while the new, resized
+# and moved ones are legalised, so that no wire needs to follow them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+      && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets whose pins changed, moved or were resized lose their wires
+proc changed {inst} {
+  set name [$inst getName]
+  return [expr {![dict exists $::cells $name]
+    || [dict get $::cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]}]
+  foreach iterm [$net getITerms] {
+    if {[changed [$iterm getInst]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+
+# route
+if {$fill > 0} {
+  filler_placement $fill_cells
+}
+global_connect
+check_placement
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+if {[check_antennas] > 0} {
+  remove_fillers
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  if {$fill > 0} {
+    filler_placement $fill_cells
+  }
+  global_connect
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+set markers [count_markers $reports/eco_drc.rpt]
+
+# cells changed, fill aside
+set added 0
+set resized 0
+set moved 0
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $master]} {
+    continue
+  }
+  if {![dict exists $cells $name]} {
+    incr added
+    continue
+  }
+  dict set kept $name 1
+  lassign [dict get $cells $name] old_master x y
+  if {$old_master ne $master} {
+    incr resized
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed 0
+dict for {name cell} $cells {
+  if {![dict exists $kept $name] && ![string match sg13g2_fill_* [lindex $cell 0]]} {
+    incr removed
+  }
+}
+
+write_db $out.odb
+write_def $out.def
+extract $out
+set after [eco_check after]
+set result "before: [summary $before]; after: [summary $after], $markers route markers;\
+ cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted $rerouted;\
+ in [expr {[clock seconds] - $started}] s"
+if {[failures $after] > 0 || $markers > 0} {
+  file delete $out.odb $out.def
+  puts "eco: failed, $result"
+  exit 1
+}
+puts "eco: repaired, $result"
