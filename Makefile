@@ -47,6 +47,7 @@ include tools/sim.mk
 include tools/sim_netlist.mk
 include flow/tile/tile.mk
 -include flow/chip/chip.mk
+include flow/eco.mk
 include scripts/timing_checks.mk
 include scripts/checks.mk
 include scripts/sim_checks.mk
