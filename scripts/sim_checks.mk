@@ -30,7 +30,7 @@ POWER_RATIO = python3 scripts/power_ratio.py --simulator '$(SIM_NETLIST)' --acti
   --models $(GATE_MODELS) --sdc $(CHIP_SDC) --block-spef sca_tile=$(POWER_TILE_SPEF) --top-spef $(POWER_CHIP_SPEF)
 
 .PHONY: scan-shift scan-shift-tile scan-shift-chip scan-shift-bad power-ratio power-ratio-bad sim-checks
-scan-shift-tile scan-shift-chip scan-shift-bad power-ratio power-ratio-bad: THREADS = 2
+scan-shift-tile scan-shift-chip scan-shift-bad power-ratio power-ratio-bad: private THREADS = 2
 
 scan-shift-tile:
 	@mkdir -p $(CHECKS2_DIR)

@@ -57,7 +57,7 @@ CURRENT_DENSITY = python3 scripts/current_density.py --def $(1)/layout/final.def
 TIMING_CHECK_TARGETS := flat-timing-tile flat-timing-chip clock-insertion-tile clock-insertion-chip \
   current-density-tile current-density-chip flat-timing-bad clock-insertion-bad current-density-bad timing-checks
 .PHONY: $(TIMING_CHECK_TARGETS)
-flat-timing-% clock-insertion-%: THREADS = 2
+flat-timing-% clock-insertion-%: private THREADS = 2
 
 # one session a corner, each with its own libraries
 flat-timing-tile: $(addprefix flat-timing-tile-,$(FLAT_CORNERS))

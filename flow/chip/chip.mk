@@ -17,8 +17,8 @@ CHIP_ENV = env PNR_HOOKS=$(CHIP_PNR_HOOKS) TILE_LEF=$(abspath $(CHIP_TILE_LEF)) 
 CHIP_TARGETS := synth-chip chip-floorplan chip-macros chip-regions chip-pdn chip-place chip-cts chip-route chip-eco chip-finish chip-gds \
   chip-picture check-floorplan check-floorplan-chip check-floorplan-tile check-floorplan-bad ci-chip
 .PHONY: $(CHIP_TARGETS)
-$(CHIP_TARGETS): THREADS = 4
-chip-route chip-eco chip-finish: THREADS = 8
+$(CHIP_TARGETS): private THREADS = 4
+chip-route chip-eco chip-finish: private THREADS = 8
 
 # The tile is a black box here: its LEF places it and its Liberty, once the
 # tile flow writes one, times the paths into it. Synthesis reads a box made
