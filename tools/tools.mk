@@ -23,12 +23,14 @@ PNR_UNMATCHED = grep -E 'WARNING STA-[0-9]+\] .*(not found|does nothing)'
 # real folder and not behind a link. $(2) top, $(3) RTL files, $(4) parameters
 # as NAME=VALUE, $(5) netlist without the scan outputs, $(6) stages of the
 # synthesis run, $(7) Liberty files, $(8) scan outputs, $(9) inputs held as
-# NAME=VALUE.
+# NAME=VALUE, $(10) modules that the reference keeps as black boxes, $(11)
+# clocks, clk by default; with several, the control rule is off, so glitches
+# and crossings go unchecked.
 EQUIV_TIMEOUT = 3600
 define EQUIV
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH_REFERENCE) --top $(2) $(foreach p,$(4),-G $(p)) $(foreach l,$(7),--lib $(l)) \
-	  $(foreach p,$(8),--remove-port $(p)) -o $(1)/in/reference.v $(3)
+	  $(foreach p,$(8),--remove-port $(p)) $(foreach b,$(10),--blackbox $(b)) -o $(1)/in/reference.v $(3)
 	cp $(5) $(1)/in/netlist.v
 	cp -r $(6) $(1)/in/stages
 	{ echo "input_paths:"; \
@@ -40,7 +42,8 @@ define EQUIV
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
+	  echo "clock: [$(call yaml_list,$(foreach c,$(or $(11),clk),'$(c)'))]"; \
+	  $(if $(word 2,$(11)),echo "control_rule: off";) \
 	  echo "constants: {$(subst =,: ,$(call yaml_list,$(9)))}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
