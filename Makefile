@@ -51,6 +51,7 @@ include flow/eco.mk
 include scripts/timing_checks.mk
 include scripts/checks.mk
 include scripts/sim_checks.mk
+include scripts/handoff.mk
 
 .PHONY: help ci clean model-test docs bench-tile bench-chip early-chip signoff signoff-tile signoff-chip
 help:

@@ -1,0 +1,97 @@
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_TOP)
+
+# constraints as sign-off applies them, parasitics read after them
+read_sdc $::env(HANDOFF_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+if {$::env(HANDOFF_SPEF) ne ""} {
+  read_spef $::env(HANDOFF_SPEF)
+}
+
+set out [open $::env(HANDOFF_OUT) w]
+proc emit {args} {
+  puts $::out [join $args \t]
+}
+proc ns {seconds} {
+  return [format %.6f [expr {$seconds * 1e9}]]
+}
+
+# endpoints
+foreach side {max min} {
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+    emit slack $side [$end check_role] [ns [$end slack]] [get_full_name [$end pin]]
+  }
+  emit worst $side [ns [sta::worst_slack_cmd $side]]
+}
+
+# ports
+foreach port [get_ports *] {
+  set direction [get_property $port direction]
+  if {$direction ni {input output}} {
+    continue
+  }
+  set key [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach side {max min} {
+    set worst ""
+    foreach end [sta::find_timing_paths $key $port -path_delay $side -group_path_count 1] {
+      set slack [$end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "" && abs($worst) < 1.0} {
+      emit port $side [get_full_name $port] [ns $worst]
+    }
+  }
+}
+
+# Drivers without parasitics. A net from a port to its pad cell and bond pad
+# has no wire, since the pad's pin and the bond pad overlap, and extraction
+# leaves it out: such nets are counted apart.
+set pad_cells [split $::env(HANDOFF_PAD_CELLS)]
+proc on_pads {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set cell [get_property [$pin instance] ref_name]
+    set known 0
+    foreach pattern $::pad_cells {
+      if {[string match $pattern $cell]} {
+        set known 1
+      }
+    }
+    if {!$known} {
+      return 0
+    }
+  }
+  return 1
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {[regexp -all {Found \d+} $text] != 2} {
+  error "timing check: cannot read report_parasitic_annotation"
+}
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  set net [expr {[llength $port] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins -quiet $name]]}]
+  set kind [expr {[llength $net] && [on_pads $net] ? "pad" : "other"}]
+  emit unannotated $kind $name
+}
+close $out
+puts "timing check: $::env(HANDOFF_TOP) written to $::env(HANDOFF_OUT)"
