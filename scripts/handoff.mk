@@ -1,7 +1,11 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-HANDOFF_TIMER = $(PNR)
+# The tile's constraints are written out, and every view read back, in
+# OpenROAD's own timer. At the first clean run the router's timer lacked
+# sta::set_analysis_type_cmd, and the constraints it wrote named the slow
+# corner's library in set_driving_cell, which the typical corner refused.
+HANDOFF_TIMER := openroad -threads 1 -no_init -no_splash -exit
 
 # sources: the final databases, the tile's views, sign-off's runs and the
 # power check
