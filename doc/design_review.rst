@@ -8,7 +8,8 @@ a failing case. Findings R1 to R15 come from that review. Findings C1 to C4
 came from a second reading of the plan. The plan was corrected for every
 finding, and the fixes stand in the *Specification* and the *Floorplan*.
 
-Where a covering run has not been made yet, the table says so.
+*Clean sign-off* is the run record of ``make signoff`` from a clean
+checkout; every covering run named below passed in it.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,8 @@ Where a covering run has not been made yet, the table says so.
        sweep takes R + L - 2 cycles (264 at L = 10).
      - Testbench run workload, which reports 264 cycles a sweep, and the
        latency and gather-after-swap assertions in sweep control, which hold
-       in every run and fail when the latency window is made one edge longer.
+       in every run and fail when the latency window is made one edge longer
+       (bench and gatesim checks of the chip, *Clean sign-off*).
    * - R2
      - With ``list_rows`` at 128, 128, 0 and 0, fully gated tiles 2 and 3 miss
        the first swap and every broadcast. Their slices read back stale, and a
@@ -38,7 +40,8 @@ Where a covering run has not been made yet, the table says so.
        inputs, *next* buffer and swap stay clocked, under the tile input
        ``sched_active``.
      - Testbench run half_load: a run on tiles 0 and 1, then a full run
-       without a state write, every word read back after each.
+       without a state write, every word read back after each (bench and
+       gatesim checks of the chip, *Clean sign-off*).
    * - R3
      - A reset of one domain leaves the other side of the FIFOs. After
        ``host_rst_n`` alone the receive write pointer is 0 while the core's
@@ -50,41 +53,42 @@ Where a covering run has not been made yet, the table says so.
        low. The link reopens after the core side has cleared.
      - Testbench runs reset_core and reset_host, each reset alone during each
        kind of write, during a state-read response and during a run, with an
-       access in the first allowed cycle after it. The chip's crossing check
-       in sign-off has not run yet.
+       access in the first allowed cycle after it, and the chip's crossings
+       check (*Clean sign-off*).
    * - R4
      - The reset synchronizers are scan flops, so a 0 shifted through one
        clears every core flop in mid-shift.
      - serious
      - With ``test_mode`` at 1, each domain takes its reset from the pin, which
        is held inactive in shift.
-     - Scan shift simulation on the chip netlist, with zeros through all 16
-       synchronizer stages and no reset event during the shift.
+     - Scan shift simulation on the final chip netlist, with zeros through
+       all 16 synchronizer stages and no reset event during the shift
+       (``make scan-shift``, *Clean sign-off*).
    * - R5
      - A square core of about 2,330 um leaves the top's cells at 13 to 25 %
        utilization against the target of 54 %.
      - serious
      - The top's cells are placed only in regions sized for 54 %, and the rest
        of the core outside macros is a placement blockage for decap and fill.
-     - Floorplan check in CI, utilization of the top's regions and of the
-       tiles.
+     - Floorplan check, utilization of the top's regions and of the tiles
+       (``make check-floorplan``, *Clean sign-off*, and CI).
    * - R6
      - Only TopMetal1 crosses an SRAM, with about 239 tracks for the 258 list
        wires of the pair behind it.
      - serious
      - Tiles are wider than their columns, with corridors of at least 60 um at
        both column ends, and the capture-to-tile path is budgeted at 1.5 mm.
-     - Trial global route of the placed chip with no overflow (run record
-       chip_place_1). The longest capture-to-tile path awaits the routed
-       chip.
+     - Routed chip with no overflow and no routing marker, and setup met on
+       every capture-to-tile path (routing and slack checks of the chip,
+       *Clean sign-off*).
    * - R7
      - In the tile, Metal1 rails and Metal5 straps both run horizontally, so
        most rows have no path to the grid.
      - serious
      - Sparse vertical Metal4 straps join the rails to the straps, and their
        track loss is counted in the tile's starting utilization of 52 %.
-     - Grid check and static IR drop in the tile's sign-off run (0.082 %
-       against 1.0 %).
+     - Grid check and static IR drop in the tile's sign-off run (*Clean
+       sign-off*).
    * - R8
      - SRAM input hold (about 1.0 ns at the slow corner, 0.4 ns at the fast)
        exceeds a register's clock-to-output at equal clock arrival, on about
@@ -92,27 +96,29 @@ Where a covering run has not been made yet, the table says so.
      - minor
      - Delay cells in the bank channels, because the library has no
        negative-edge flip-flop (*Specification*, section SRAM timing).
-     - Hold at the SRAM pins at both corners in the chip's sign-off run, not
-       run yet.
+     - Hold at the SRAM pins at both corners in the chip's slack check
+       (*Clean sign-off*), where an SRAM data input is the worst hold path.
    * - R9
      - A state read straight after a state write returned the old state.
      - minor
      - State reads take the *next* buffer, which equals *current* after every
        swap.
-     - Testbench run lists.
+     - Testbench run lists (bench check of the chip, *Clean sign-off*).
    * - R10
      - A start with every ``list_rows`` at zero has no last write, so it never
        swaps, counts or stops.
      - minor
      - Such a start is refused and sets ``start_error``.
-     - Testbench run lists, with a normal run after the refused start.
+     - Testbench run lists, with a normal run after the refused start (bench
+       check of the chip, *Clean sign-off*).
    * - R11
      - The tile's ``test_mode`` input drives nothing and fails the check for
        unread inputs.
      - minor
      - The tile has no ``test_mode`` port, and its clock gates take
        ``scan_en``.
-     - Structure check of the tile netlist in the tile's sign-off run.
+     - Structure check of the tile netlist in the tile's sign-off run
+       (*Clean sign-off*).
    * - R12
      - At 12 or 20 lanes a tile has 3 or 5 banks, which facing pairs cannot
        hold.
@@ -127,8 +133,9 @@ Where a covering run has not been made yet, the table says so.
      - minor
      - Both budgets are stated, 15 % for the always-on share and 20 % with the
        shared run logic added (*Specification*, section Power).
-     - Power-ratio script on the idle, half_load and workload runs (estimates
-       on the placed chip until it is routed), and the gating-share script.
+     - Power check on the idle, half_load and workload runs of the final
+       netlists with sign-off's parasitics, which also gives the gating share
+       (``make power-ratio``, *Clean sign-off*).
    * - R14
      - In shift, host-domain flops get ``clk`` through a tree about 3 ns
        shorter than the core's, so a chain step from host to core misses hold,
@@ -136,9 +143,9 @@ Where a covering run has not been made yet, the table says so.
      - minor
      - Lockup latches at steps from host to core. No chain ends on a host flop
        or on a synchronizer's first stage.
-     - Scan shift simulation on the chip netlist, with lockup latches on the
-       chains that step from host to core flops. Shift-mode hold passes in the
-       tile's sign-off run; the chip's has not run yet.
+     - Scan shift simulation on the final chip netlist, with lockup latches
+       on the chains that step from host to core flops, and shift-mode hold
+       in the slack checks of both levels (*Clean sign-off*).
    * - R15
      - Tiles 1 and 3 are mirrored while their SRAMs were limited to R0 and MX,
        so lane order runs against DOUT order and list wires grow to about
@@ -146,7 +153,8 @@ Where a covering run has not been made yet, the table says so.
      - minor
      - Each column takes its tile's mirroring, and no SRAM is rotated by 90
        degrees.
-     - Floorplan check in CI, macro orientations and facing pairs.
+     - Floorplan check, macro orientations and facing pairs (``make
+       check-floorplan``, *Clean sign-off*, and CI).
    * - C1
      - ``host_rst_n`` cleared running core logic asynchronously, so the bank
        input registers could sample strobe and address bits falling at
@@ -157,7 +165,7 @@ Where a covering run has not been made yet, the table says so.
        cleared synchronously between writes. The link reopens after the core
        side shows its clear is done. ``rst_n`` stays asynchronous.
      - Testbench run reset_host, with ``host_rst_n`` during each kind of
-       write. The chip's crossing check in sign-off has not run yet.
+       write, and the chip's crossings check (*Clean sign-off*).
    * - C2
      - Integer truncation stalls the schedule. Penalty 20 with scale 12 never
        rises, and temperature 255 with scale 253 reaches 0 after 155 steps
@@ -166,7 +174,8 @@ Where a covering run has not been made yet, the table says so.
      - The schedule keeps eight fraction bits, and a nonzero ``penalty_scale``
        raises the penalty by at least one fraction unit a step (*Interface*,
        section Schedule).
-     - Testbench run schedule, both schedules compared with the model.
+     - Testbench run schedule, both schedules compared with the model (bench
+       check of the chip, *Clean sign-off*).
    * - C3
      - A stop that arrives after the next sweep's first reads, which are issued
        two cycles before the swap, could end the run with *next* mixed from
@@ -174,7 +183,8 @@ Where a covering run has not been made yet, the table says so.
      - serious
      - The decision to go on is made once, at the edge that issues the next
        sweep's first read. A later stop ends the run after that next sweep.
-     - Testbench run stop_sweep, with stops at 26 offsets across the swap.
+     - Testbench run stop_sweep, with stops at 26 offsets across the swap
+       (bench check of the chip, *Clean sign-off*).
    * - C4
      - In scan capture both domains run on ``clk`` through the test
        multiplexer, but neither func nor shift times the paths from host to
@@ -182,6 +192,6 @@ Where a covering run has not been made yet, the table says so.
      - minor
      - A third timing mode, capture (``test_mode`` 1, ``scan_en`` 0, ``clk`` on
        both domains, 25 MHz), with hold fixed on the crossing paths.
-     - Testbench run capture and one capture cycle in the scan shift
-       simulation. Setup and hold in capture at both corners await the chip's
-       sign-off run.
+     - Testbench run capture, one capture cycle in the scan shift
+       simulation, and setup and hold in capture at both corners in the
+       chip's slack check (*Clean sign-off*).

@@ -121,3 +121,22 @@ area without filler cells.
      - 1, 15
      - 0 markers, deck clean
      - 307,929
+   * - tile_route_2, a diode at each input pin, ECO stage (clean sign-off)
+     - 25cc482
+     - tile, SIGNOFF PASS
+     - 0.842
+     - 0.000
+     - 0.111
+     - 0, 0
+     - 0 markers, deck clean
+     - 258,374
+   * - chip_route_3, tile with pin diodes, hold repaired to 0.1 ns, ECO
+       stage (clean sign-off)
+     - 25cc482
+     - chip, SIGNOFF PASS
+     - 0.599
+     - 0.000
+     - 0.070
+     - 0, 0
+     - 0 markers, deck clean
+     - 310,293

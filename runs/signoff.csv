@@ -2,31 +2,31 @@ name,figure,value
 sca_chip,bench_power_from_ns,250262
 sca_chip,bench_power_to_ns,280452
 sca_chip,bench_sweep_cycles,264
-sca_chip,cell_area_um2,307929
+sca_chip,cell_area_um2,310293
 sca_chip,core_area_um2,6.77456e+06
 sca_chip,die_area_um2,1.09296e+07
 sca_chip,excepted_endpoints,3586
 sca_chip,exceptions,20
-sca_chip,hold_slack_ns,0.0791
+sca_chip,hold_slack_ns,0.070358
 sca_chip,max_delays_ns,27.142
 sca_chip,period_ns,7.142
-sca_chip,power_mw,164.867
-sca_chip,setup_slack_ns,0.484834
+sca_chip,power_mw,165.011
+sca_chip,setup_slack_ns,0.598558
 sca_chip,synth_cells,8815
 sca_chip,timed_endpoints,27432
-sca_chip,wire_length_um,2.64825e+06
+sca_chip,wire_length_um,2.69723e+06
 sca_tile,bench_power_from_ns,250262
 sca_tile,bench_power_to_ns,280452
 sca_tile,bench_sweep_cycles,264
-sca_tile,cell_area_um2,255161
+sca_tile,cell_area_um2,258374
 sca_tile,core_area_um2,474647
 sca_tile,die_area_um2,486985
 sca_tile,excepted_endpoints,0
 sca_tile,exceptions,2
-sca_tile,hold_slack_ns,0.099108
+sca_tile,hold_slack_ns,0.110867
 sca_tile,period_ns,7.142
-sca_tile,power_mw,2.82454
-sca_tile,setup_slack_ns,0.579659
+sca_tile,power_mw,2.99536
+sca_tile,setup_slack_ns,0.842056
 sca_tile,synth_cells,14786
 sca_tile,timed_endpoints,9410
-sca_tile,wire_length_um,1.11478e+06
+sca_tile,wire_length_um,1.19123e+06
