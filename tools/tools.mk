@@ -53,6 +53,12 @@ define EQUIV
 	cd $(1) && eqcheck --config job.yaml
 endef
 
+# Equivalence of a mutated copy of a block with its RTL, both from a reset,
+# for the mutant proofs; scripts/mutant_proofs.py fills in the fields. Exits
+# 0 equivalent, 1 not equivalent, 2 no answer.
+EQUIV_MUTANT = tools/equiv_mutant.sh --threads $(THREADS) --lib $(LIB_TYP) --work {work} --top {top} \
+  --reset {reset} --rtl {rtl} --mutant {mutant}
+
 space := $(subst ,, )
 comma := ,
 yaml_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
