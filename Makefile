@@ -52,6 +52,7 @@ include scripts/timing_checks.mk
 include scripts/checks.mk
 include scripts/sim_checks.mk
 include scripts/handoff.mk
+include scripts/mutant_proofs.mk
 
 .PHONY: help ci clean model-test docs bench-tile bench-chip early-chip signoff signoff-tile signoff-chip
 help:

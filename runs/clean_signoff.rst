@@ -400,4 +400,4 @@ analysis was run (integration notes, Not analysed). The hand-off was read
 back on the build of this run with the later make file, not in the same
 invocation; the release run repeats both on one commit. Two mutants of the
 chip's draw (11 and 107) survive with no test (run record *Mutant
-survivors*).
+proofs*).
