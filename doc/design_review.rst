@@ -9,7 +9,9 @@ came from a second reading of the plan. The plan was corrected for every
 finding, and the fixes stand in the *Specification* and the *Floorplan*.
 
 *Clean sign-off* is the run record of ``make signoff`` from a clean
-checkout; every covering run named below passed in it.
+checkout of 25cc482, and *Release 1.0* that of the same command with the
+release bars at the release commit, 1746a8b. Every covering run named below
+passed in both.
 
 .. list-table::
    :header-rows: 1
