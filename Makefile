@@ -5,6 +5,23 @@ SHELL := bash
 BUILD := build
 THREADS := 6
 
+# Speed grade: 140 MHz, the default, or 160 MHz. One RTL serves both. Each
+# grade has its own sign-off configurations and build folders, so that both
+# can stand side by side; the SDC takes the core period from CORE_PERIOD.
+GRADE ?= 140
+grade_suffix_140 :=
+grade_suffix_160 := _160
+core_period_140 := 7.142
+core_period_160 := 6.25
+CORE_PERIOD := $(core_period_$(GRADE))
+ifeq ($(CORE_PERIOD),)
+$(error GRADE must be 140 or 160)
+endif
+GRADE_SUFFIX := $(grade_suffix_$(GRADE))
+export CORE_PERIOD
+TILE_CONFIG := signoff/sca_tile$(GRADE_SUFFIX).toml
+CHIP_CONFIG := signoff/sca_chip$(GRADE_SUFFIX).toml
+
 # process kit
 KIT := $(PDK_ROOT)/ihp-sg13g2
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -62,7 +79,7 @@ help:
 # checks of every landing, each run on its own with a count at the end
 CI_CHECKS := model-test docs bench-tile bench-chip ci-flow eq-tile early-tile \
   ci-chip early-chip reset-xcheck reset-xcheck-bad gating-share gating-share-bad \
-  current-density-bad $(EXTRA_CI_CHECKS)
+  current-density-bad ci-flow@160 eq-tile@160 early-tile@160 ci-chip@160 early-chip@160 $(EXTRA_CI_CHECKS)
 
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
@@ -77,15 +94,15 @@ docs:
 # sign-off of the sources alone, coverage included since the RTL freeze; its
 # own out folders, since a run empties its folder
 bench-tile:
-	signoff run signoff/sca_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_tile
+	signoff run $(TILE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_tile$(GRADE_SUFFIX)
 
 bench-chip:
-	signoff run signoff/sca_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_chip
+	signoff run $(CHIP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/so_chip$(GRADE_SUFFIX)
 
 # on the placed DEF, where the scan chains are stitched and every exception
 # on the scan outputs has a path to match
 early-chip: chip-place
-	signoff run signoff/sca_chip.toml --early $(CHIP_DIR)/place/sca_chip.def
+	signoff run $(CHIP_CONFIG) --early $(CHIP_DIR)/place/sca_chip.def
 
 # every level from a clean checkout to GDS, then the sign-off command at each
 # level and the project's own checks; each runs even when another fails
@@ -103,10 +120,10 @@ signoff:
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 signoff-tile: tile-finish tile-views
-	signoff run signoff/sca_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(TILE_SIGNOFF)
+	signoff run $(TILE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(TILE_SIGNOFF)
 
 signoff-chip: chip-gds
-	signoff run signoff/sca_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(CHIP_SIGNOFF)
+	signoff run $(CHIP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(CHIP_SIGNOFF)
 
 clean:
-	rm -rf $(BUILD)/sca_tile $(BUILD)/sca_chip
+	rm -rf $(TILE_DIR) $(CHIP_DIR)

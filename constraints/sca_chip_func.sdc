@@ -1,5 +1,10 @@
 # core clock
-create_clock -name clk -period 7.142 [get_ports clk]
+# 7.142 ns, or the speed grade's period where the environment gives one
+set core_period 7.142
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 
 # host clocks
 create_clock -name host_in_clk -period 10.0 [get_ports host_in_clk]
@@ -59,9 +64,9 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports {scan_in[*]}] -to [get
 # Each crossing is held within one core period, so that the bits of a pointer
 # reach their synchronizer within one sampling edge of each other. Hold
 # between the asynchronous clocks has no meaning.
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk] -to [get_clocks host_in_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks host_in_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks host_in_clk]
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks host_in_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks host_in_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks host_in_clk] -to [get_clocks clk]
 
 # reset pins

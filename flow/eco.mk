@@ -1,4 +1,4 @@
-ECO_DEMO := $(BUILD)/eco_demo
+ECO_DEMO := $(BUILD)/eco_demo$(GRADE_SUFFIX)
 ECO_PLANT_TILE ?= tests/cases/eco_plant_tile.tcl
 ECO_PLANT_CHIP ?= tests/cases/eco_plant_chip.tcl
 

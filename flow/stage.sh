@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # flow/stage.sh NAME LOG "OUTPUTS" "INPUTS" COMMAND...
-# The command is skipped when every output exists and the inputs' contents and
-# the command line hash as at the last good run. File dates are not used, so a
-# build folder restored with fresh dates is not rebuilt.
+# The command is skipped when every output exists and the inputs' contents,
+# the command line and the core period hash as at the last good run. File
+# dates are not used, so a build folder restored with fresh dates is not
+# rebuilt.
 set -euo pipefail
 
 name=$1
@@ -12,7 +13,8 @@ inputs=$4
 shift 4
 
 stamp=$log.sha256
-current=$( { sha256sum $inputs; printf '%s\n' "$*"; } | sha256sum | cut -d' ' -f1 )
+# the core period comes from the environment, so it is hashed as well
+current=$( { sha256sum $inputs; printf '%s\n' "$*" "period ${CORE_PERIOD:-}"; } | sha256sum | cut -d' ' -f1 )
 
 complete=yes
 for output in $outputs; do

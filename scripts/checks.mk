@@ -1,4 +1,4 @@
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(BUILD)/checks$(GRADE_SUFFIX)
 
 # reset check
 XCHECK_MODELS = $(CELLS)/verilog/sg13g2_udp.v $(CELLS)/verilog/sg13g2_stdcell.v \

@@ -1,4 +1,4 @@
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # The tile's constraints are written out, and every view read back, in
@@ -10,7 +10,7 @@ HANDOFF_TIMER := openroad -threads 1 -no_init -no_splash -exit
 # sources: the final databases, the tile's views, sign-off's runs and the
 # power check
 TILE_SIGNOFF ?= $(TILE_DIR)/so_full
-CHIP_SIGNOFF ?= $(BUILD)/signoff/sca_chip
+CHIP_SIGNOFF ?= $(BUILD)/signoff/sca_chip$(GRADE_SUFFIX)
 CHIP_FINAL ?= $(CHIP_DIR)/final/sca_chip
 HANDOFF_POWER_DIR ?= $(or $(CHECKS2_DIR),$(BUILD)/checks2)
 HANDOFF_POWER_FILES ?= $(HANDOFF_POWER_DIR)/power_ratio.log $(HANDOFF_POWER_DIR)/power/power.log \

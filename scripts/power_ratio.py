@@ -511,6 +511,7 @@ def main():
     parser.add_argument("--clock-ports", nargs="+", default=["clk", "host_in_clk"])
     parser.add_argument("--models", nargs="+", default=[])
     parser.add_argument("--bench", default="tb/sca_chip_tb.sv")
+    parser.add_argument("--period", type=float, help="core clock period of the bench runs, in ns")
     parser.add_argument("--simulator", required=True, help="command line with {files} and {top}")
     parser.add_argument("--activity-simulator", required=True,
                         help="the same with {activity}, {scope} and {from}")
@@ -595,6 +596,8 @@ def run(arguments):
     seconds_of = {}
     for test in sorted(set(roles.values())):
         plusargs = [f"+test={test}"]
+        if arguments.period:
+            plusargs.append(f"+period_ns={arguments.period}")
         figures, seconds = simulate(arguments.simulator, listing, work, test, plusargs, {}, arguments.timeout)
         start, end = figures["power_from_ns"], figures["power_to_ns"]
         recorded = {}

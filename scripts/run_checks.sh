@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # runs each make target named on the command line, goes on after a failure,
-# and ends with a one-line count
+# and ends with a one-line count; TARGET@GRADE runs it at that speed grade
 set -uo pipefail
 
 passed=0
@@ -11,7 +11,12 @@ mkdir -p "$log_dir"
 
 for target in "$@"; do
   start=$(date +%s)
-  if make --no-print-directory "$target" >"$log_dir/$target.log" 2>&1; then
+  goal=${target%@*}
+  grade=()
+  if [ "$goal" != "$target" ]; then
+    grade=("GRADE=${target#*@}")
+  fi
+  if make --no-print-directory "${grade[@]}" "$goal" >"$log_dir/$target.log" 2>&1; then
     result=PASS
     passed=$((passed + 1))
   else

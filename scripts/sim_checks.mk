@@ -1,4 +1,4 @@
-CHECKS2_DIR := $(BUILD)/checks2
+CHECKS2_DIR := $(BUILD)/checks2$(GRADE_SUFFIX)
 
 # the scan shift takes the chip's final netlist once the flow has written
 # it, else its placed netlist; the tiles are their own final netlists
@@ -26,7 +26,7 @@ POWER_CORNER := typ_1p20V_25C
 POWER_CHIP_SPEF = $(CHIP_SIGNOFF)/parasitics/$(POWER_CORNER).spef
 POWER_TILE_SPEF = $(TILE_SIGNOFF)/parasitics/$(POWER_CORNER).spef
 POWER_RATIO = python3 scripts/power_ratio.py --simulator '$(SIM_NETLIST)' --activity-simulator '$(SIM_ACTIVITY)' \
-  --timer '$(PNR)' --netlist $(CHIP_FINAL).v $(TILE_GATES) --liberty $(GATE_LIBS) --lef $(GATE_LEFS) \
+  --timer '$(PNR)' --period $(CORE_PERIOD) --netlist $(CHIP_FINAL).v $(TILE_GATES) --liberty $(GATE_LIBS) --lef $(GATE_LEFS) \
   --models $(GATE_MODELS) --sdc $(CHIP_SDC) --block-spef sca_tile=$(POWER_TILE_SPEF) --top-spef $(POWER_CHIP_SPEF)
 
 .PHONY: scan-shift scan-shift-tile scan-shift-chip scan-shift-bad power-ratio power-ratio-bad sim-checks

@@ -1,8 +1,8 @@
-TIMING_CHECKS_DIR := $(BUILD)/checks
+TIMING_CHECKS_DIR := $(BUILD)/checks$(GRADE_SUFFIX)
 
 # sign-off runs that give each level's layout, parasitics and supply currents
 TILE_SIGNOFF ?= $(TILE_DIR)/so_full
-CHIP_SIGNOFF ?= $(BUILD)/signoff/sca_chip
+CHIP_SIGNOFF ?= $(BUILD)/signoff/sca_chip$(GRADE_SUFFIX)
 
 # corners
 # The libraries are the ones that the sign-off command times with, so that a

@@ -1,4 +1,4 @@
-include = "signoff/sca_tile.limits.toml"
+include = ["signoff/sca_tile.limits.toml", "signoff/sca_tile_common.toml"]
 design = "designs/sca_tile.json"
 
 [files]
@@ -15,15 +15,6 @@ name = "shift"
 sdc = ["constraints/sca_tile_shift.sdc"]
 
 [[timing.port]]
-name = ["clk"]
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name = ["rst_n"]
-input_ns = [0.1, 3.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
 name = ["list_*", "bcast_in_*", "sched_*", "tile_id*", "state_read_index*", "scan_in", "scan_en"]
 input_ns = [0.1, 5.0]
 driver = "sg13g2_buf_4"
@@ -32,29 +23,3 @@ driver = "sg13g2_buf_4"
 name = ["bcast_out_*", "state_read_data*", "scan_out"]
 output_ns = [0.0, 5.0]
 load_ff = 20
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in", "scan_out"]
-stage = "layout"
-reason = "the chain is stitched after the first global placement, and the RTL leaves scan_in unread and ties scan_out low"
-
-# The tile is tested in the chip's bench, which holds the list SRAMs and the
-# pads, so their models come in here too.
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]

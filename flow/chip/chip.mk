@@ -1,4 +1,4 @@
-CHIP_DIR := $(BUILD)/sca_chip
+CHIP_DIR := $(BUILD)/sca_chip$(GRADE_SUFFIX)
 CHIP_RTL := $(call design_files,designs/sca_chip.json)
 CHIP_SDC := constraints/sca_chip_func.sdc
 CHIP_NETLIST := $(CHIP_DIR)/synth/sca_chip.v
@@ -12,7 +12,8 @@ CHIP_PICTURE := $(CHIP_DIR)/sca_chip.png
 IO_LIB_SLOW := $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 OPENROAD := openroad -no_init -no_splash -exit
 CHIP_TILE_LEF := $(CHIP_DIR)/tile/sca_tile.lef
-CHIP_ENV = env PNR_HOOKS=$(CHIP_PNR_HOOKS) TILE_LEF=$(abspath $(CHIP_TILE_LEF)) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) CHIP_SDC=$(abspath $(CHIP_SDC))
+CHIP_ENV = env PNR_HOOKS=$(CHIP_PNR_HOOKS) CHIP_BUILD=$(abspath $(CHIP_DIR)) TILE_LEF=$(abspath $(CHIP_TILE_LEF)) \
+  TILE_LIB=$(abspath $(TILE_DIR)/views/sca_tile_slow.lib) TILE_LIB_FAST=$(abspath $(TILE_DIR)/views/sca_tile_fast.lib) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) CHIP_SDC=$(abspath $(CHIP_SDC))
 
 CHIP_TARGETS := synth-chip chip-floorplan chip-macros chip-regions chip-pdn chip-place chip-cts chip-route chip-eco chip-finish chip-gds \
   chip-picture check-floorplan check-floorplan-chip check-floorplan-tile check-floorplan-bad ci-chip

@@ -1,6 +1,5 @@
 set design sca_chip
 set root [file normalize [file join [file dirname [info script]] .. ..]]
-set build [file join $root build sca_chip]
 set threads 4
 
 proc setting {name default} {
@@ -9,6 +8,8 @@ proc setting {name default} {
   }
   return $default
 }
+
+set build [setting CHIP_BUILD [file join $root build sca_chip]]
 
 proc lef_size {file macro} {
   set handle [open $file]

@@ -1,4 +1,4 @@
-TILE_DIR := $(BUILD)/sca_tile
+TILE_DIR := $(BUILD)/sca_tile$(GRADE_SUFFIX)
 TILE_RTL := $(or $(call design_files,designs/sca_tile.json),$(wildcard rtl/common/*.sv rtl/tile/*.sv))
 TILE_PARAMS ?=
 TILE_SDC := constraints/sca_tile_func.sdc
@@ -124,7 +124,7 @@ tile-picture: tile-finish
 # sign-off's layout checks, short of DRC and LVS
 TILE_LAYOUT_CHECKS := slack,electrical,clocks,placement,routing,antenna,grid
 signoff-tile-layout: tile-finish
-	signoff run signoff/sca_tile.toml --only $(TILE_LAYOUT_CHECKS) --out $(TILE_DIR)/so_layout
+	signoff run $(TILE_CONFIG) --only $(TILE_LAYOUT_CHECKS) --out $(TILE_DIR)/so_layout
 
 # Synthesis and the tile through placement, failing on constraints that name
 # nothing, endpoints without a constraint and cells without a supply.
@@ -137,6 +137,6 @@ eq-tile: ci-flow
 	$(call EQUIV,$(shell realpath -m $(TILE_DIR))/equiv,sca_tile,$(TILE_RTL),$(TILE_PARAMS),$(TILE_PLACE)_functional.v,$(TILE_STAGES),$(LIB_SLOW),scan_out,scan_en=0)
 
 early-tile: ci-flow
-	signoff run signoff/sca_tile.toml --early $(TILE_PLACE).def
+	signoff run $(TILE_CONFIG) --early $(TILE_PLACE).def
 
 uppercase = $(shell echo $(1) | tr a-z A-Z)

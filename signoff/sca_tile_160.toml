@@ -1,0 +1,26 @@
+include = ["signoff/sca_tile_160.limits.toml", "signoff/sca_tile_common.toml"]
+design = "designs/sca_tile_160.json"
+
+[files]
+synth = "build/sca_tile_160/synth/sca_tile.v"
+def = "build/sca_tile_160/final/sca_tile.def"
+gds = "build/sca_tile_160/final/sca_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sca_tile_func.sdc"]
+vars = { CORE_PERIOD = "6.25" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sca_tile_shift.sdc"]
+
+[[timing.port]]
+name = ["list_*", "bcast_in_*", "sched_*", "tile_id*", "state_read_index*", "scan_in", "scan_en"]
+input_ns = [0.1, 4.1]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["bcast_out_*", "state_read_data*", "scan_out"]
+output_ns = [0.0, 4.1]
+load_ff = 20
