@@ -156,7 +156,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 # Constraints. The tile's port budgets count from the mean clock arrival,
 # which sign-off's helper measures on the layout: they are read with all
 # three corners' parasitics and written out as plain numbers. The chip's
-# constraints source nothing and are copied.
+# constraints source nothing and are copied, with the grade's core period
+# written in as a number where the file would take it from the environment.
 $(HANDOFF_DIR)/sdc/sca_tile_%.sdc: constraints/sca_tile_%.sdc scripts/handoff/expand_sdc.tcl $(HANDOFF_DIR)/verilog/sca_tile.v \
   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/spef/sca_tile_%.spef)
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)
@@ -171,7 +172,11 @@ $(HANDOFF_DIR)/sdc/sca_tile_%.sdc: constraints/sca_tile_%.sdc scripts/handoff/ex
 $(HANDOFF_DIR)/sdc/sca_chip_%.sdc: constraints/sca_chip_%.sdc
 	@mkdir -p $(dir $@)
 	@if grep -nE '^\s*(source|read_sdc|include)\b' $<; then echo "$@: $< reads other files"; exit 1; fi
-	cp $< $@
+	sed -e '/^# 7\.142 ns, or the speed grade/c\\# core clock period of this grade' \
+	  -e 's/^set core_period 7\.142$$/set core_period $(CORE_PERIOD)/' \
+	  -e '/^if {\[info exists ::env(CORE_PERIOD)\]} {$$/,/^}$$/d' $< > $@.part
+	@if grep -n 'CORE_PERIOD' $@.part; then echo "$@: the core period still comes from the environment"; exit 1; fi
+	mv $@.part $@
 
 # The chip's timing model, one session a corner, from the hand-off's own
 # netlist, parasitics and tile views.
