@@ -212,8 +212,8 @@ before legalisation.
 Each fence is sized for its cells at 54 % utilization at the start of
 placement (102,500 um2 in band_west, 25,000 in band_east, 17,100 in an inner
 pin channel, 130 in trunk_end). The band_west figure also sets the outline
-and is kept, although the band end now starts with 106,900 um2, 56 % of its
-box. An outer pin channel starts with 8,300 um2 and is sized for 9,500, since
+and is kept. At release 1.0 the band end started with 102,710 um2, 54.1 %
+of its box (regions stage log). An outer pin channel starts with 8,300 um2 and is sized for 9,500, since
 the repeaters of the bank inputs that cross from the sequencer in the inner
 channel land in it.
 
@@ -390,3 +390,71 @@ whole rows and sites, which moves a fence's start figure by up to 3 points
 either way. The ceiling of 80 % for one region leaves the legaliser room, since the pin
 channels take the buffers behind their tie cells and the repeaters of the
 wires that pass through them, and reached 79 % on that placement.
+
+160 MHz grade
+-------------
+
+The 160 MHz grade (*Timing*, section 160 MHz grade) is laid out on this
+floorplan unchanged: the die and core, the pad ring, the macro places and
+orientations, the placement regions and fences, the tile's outline and pin
+placement, the clock structure and the power grid. The settings derive the
+outline from the LEF views and from fixed fence areas (102,500 um2 for
+band_west), none of which depends on the period, so it comes out the same.
+
+The cell areas that those figures stand for barely move at 6.25 ns. In the
+trial run of the grade (commit 60c9296), the tile's cells after the scan swap
+took 239,000 um2, 52.0 % of its core outside the straps, against 240,400 um2
+and 52.3 % at 140 MHz and the 238,900 um2 that its outline is derived from
+(*Tile floorplan*, section Outline). band_west started at 103,300 um2, 54.4 %
+of its box, against 102,700 um2 and 54.1 % (floorplan and regions stage
+logs). The tile closed with positive slack at both corners in the same
+outline, so the utilization targets of 52 % and 54 %, the tolerances of
+section Checks and the 30 um channels stay as they are.
+
+The clock tree keeps its structure and the limits of 5.9 ns insertion and
+0.8 ns skew. Should the SRAM read path need the later capture clock that
+*Timing* holds in reserve, its delay cells join the pin channel's fence
+beside the capture registers, as the repair buffers there do.
+
+**Power grid.** The grid's currents scale with the clock at a fixed activity
+a cycle, so each figure that release 1.0 measured at 140 MHz is scaled by
+160 / 140. The scaled figures are estimates, which the same checks measure on
+the grade's sign-off run (``make current-density-chip GRADE=160``, ``make
+current-density-tile GRADE=160`` and sign-off's IR drop at each level).
+
+==============================  =======  ==============================  ======
+Figure                          140 MHz  160 MHz, estimate               Limit
+==============================  =======  ==============================  ======
+current density, chip (Metal1)  0.81     0.81 x 160 / 140 = 0.93         1.0
+current density, tile (Metal1)  0.16     0.16 x 160 / 140 = 0.18         1.0
+static IR drop, chip            0.98 %   0.98 x 160 / 140 = 1.12 %       2.0 %
+static IR drop, tile            0.080 %  0.080 x 160 / 140 = 0.09 %      1.0 %
+static IR drop, both levels     1.06 %   1.12 + 0.09 = 1.21 %            3 %
+core supply current             290 mA   290 x 160 / 140 = 331 mA
+current a VDD pad               37 mA    331 / 8 = 41 mA                 150 mA
+==============================  =======  ==============================  ======
+
+The trial run's tile sign-off measured a drop of 0.11 %, above the scaled
+figure, with the tile's power only 2 % above 140 MHz (3.06 mW against
+3.00 mW). The tile's drop follows its placement, which the resynthesis
+changed, more than its clock, and with that figure the two levels sum to
+1.12 + 0.11 = 1.23 %. Sign-off's IR analysis takes its currents from its own
+power figure, about 3 mW a tile on the workload, which is a quarter of the
+tile's share in the project's power check (*Integration notes*, section
+Power results). At the power check's figure the tile's drop would be about
+0.11 x 4 = 0.44 %, still under the tile's share of 1.0 %.
+
+The chip's Metal1 figure has the least margin. At 140 MHz its worst segment
+was a 0.26 um piece of standard cell rail at the core's west edge
+(351.17, 612.36 um), and the scaled 0.93 leaves 7 % there. A measured figure
+above 1.0 would need a change to the grid at the segment that the check
+names, and the grade would then no longer share the release's grid.
+
+Spare cells
+-----------
+
+Neither grade's layout holds spare cells. Every placed cell serves the
+netlist, its scan, clock tree, repair or antenna protection, and the rest of
+each row is filler. A change that rewires metal alone therefore has no cells
+to use and cannot be made on these layouts. A functional change can, as an
+ECO whose new cells are placed in the free room of their region and routed.

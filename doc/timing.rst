@@ -4,9 +4,10 @@ Timing
 Both levels are timed at the slow corner (1.08 V, 125 C) for setup and at the
 fast corner (1.32 V, -40 C) for hold, with 5 % derates early and late on cells
 and nets, 210 ps of setup uncertainty and 50 ps of hold uncertainty on every
-clock. The core clock ``clk`` has a period of 7.142 ns in functional use and
-40 ns in scan shift and capture. The clocks and modes themselves are given in
-*Specification*, section Clocks and modes.
+clock. The core clock ``clk`` has a period of 7.142 ns in functional use
+(6.25 ns in the grade of section 160 MHz grade) and 40 ns in scan shift and
+capture. The clocks and modes themselves are given in *Specification*,
+section Clocks and modes.
 
 Constraint files
 ----------------
@@ -52,7 +53,11 @@ time of a scan flop at the slow corner (0.6 ns at a typical load), a wire
 of up to about 300 um to the pin, and the flop's setup time (up to 0.5 ns
 with a slow input). The minimum input delay of 0.1 ns is the fastest
 clock-to-output time of a launching flop at the fast corner (0.12 ns) with no
-wire, so the tile fixes its own input hold without help from the chip.
+wire, so the tile fixes its own input hold where the launching flop is a
+chip register. A broadcast input is launched by another tile, whose output
+budget guarantees only 0.0 ns, and the two tiles' mean clock arrivals differ,
+so that hold rests on the chip and is held by the flat check at the fast
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +220,145 @@ host registers that take them, up to about 3.5 ns at the slow corner. The
 host inputs have room for it in func. The scan inputs of chains that start
 on a host-domain flop would not under the bound of one core period that
 covers the crossings, so they take the 20 ns bound of the reset pins.
+
+160 MHz grade
+-------------
+
+The 160 MHz grade is the same design with ``clk`` at 6.25 ns in func, setup
+timed at the slow corner and hold at the fast one. The host clocks keep
+10 ns, shift and capture keep 40 ns, and everything else in this chapter
+holds. The func files take the core period from ``CORE_PERIOD`` (7.142 ns
+when unset), and ``make GRADE=160`` sets 6.25 ns and builds the grade in
+build/sca_tile_160 and build/sca_chip_160.
+
+**Tile port budgets.** The tile keeps 1.93 ns of every one-cycle port path
+at both grades, so its port delays are 6.25 - 0.21 - 1.93 = 4.11 ns, which
+the func file rounds to 4.1 ns (5.0 ns at 7.142 ns). Minimum delays, drivers,
+loads and the shift file are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Max (ns)
+     - Min (ns)
+     - Chip path that the budget leaves room for at 6.25 ns
+   * - ``list_valid``, ``list_first``, ``list_data`` (in)
+     - 4.1
+     - 0.1
+     - capture register (0.6 ns), up to 1.5 mm of repeated wire (1.5 ns)
+       and skew (0.8 ns), 2.9 ns in all
+   * - ``bcast_in_*`` (in), ``bcast_out_*`` (out)
+     - 4.1
+     - 0.1, 0.0
+     - the sending tile's output register (its 1.93 ns), then 2.18 ns for
+       wire, the host-write multiplexer of bcast_net and skew
+   * - ``sched_*``, ``tile_id``, ``state_read_index`` (in),
+       ``state_read_data`` (out)
+     - 4.1
+     - 0.1, 0.0
+     - a register in band_west (0.6 ns), repeated wire through the west
+       margin and the tile channels to the control pins of the farthest
+       tile, up to about 3 mm (3.0 ns), and skew (0.8 ns), 4.4 ns in all
+   * - ``rst_n`` (in)
+     - 3.0
+     - 0.1
+     - the tiles' reset synchronizer in trunk_end at the cluster centre,
+       within about 0.6 mm of every tile's ``rst_n`` pin, leaving the tile
+       6.25 - 0.21 - 3.0 = 3.04 ns for its reset tree and recovery instead
+       of 3.93 ns
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - 4.1
+     - 0.1, 0.0
+     - the chain's neighbour in the top
+
+The list rows keep 4.1 - 2.9 = 1.2 ns in hand. The schedule and state read
+wires to the farthest tile are estimated 0.3 ns over their budget, and rest
+on the repair of the layout: the wire is repeated on the upper metals, and
+the chip's ECO stage repairs what the extracted layout still misses, as it
+did for ``sched_penalty[3]`` in the trial run (0.27 ns short before the
+stage). The schedule values change only between sweeps, but no multicycle
+path is taken on them, so every one is timed in one cycle. The broadcast loses the most. Between two
+tiles the chip has 6.25 - 0.21 - 1.93 - 1.93 = 2.18 ns instead of 3.07 ns,
+or 2.16 ns once each tile takes the 0.01 ns that the rounding gives it.
+Little of it is wire, because every tile's broadcast pins stand within about
+60 um of its corner at the cluster centre. The clock-to-output times, 1.0 ns per mm
+of repeated wire and the wire lengths of *Floorplan* are estimates. The
+budgets are checked flat, tiles and top together in every mode on the grade's
+sign-off netlists and parasitics (``make flat-timing-chip GRADE=160``), and
+the tree against 5.9 ns and 0.8 ns by ``make clock-insertion-chip GRADE=160``.
+
+**Host link.** The host port budgets (4.5 ns in, 5.0 ns out, against host
+clocks at 100 MHz) do not change. The bound on the crossings between ``clk``
+and ``host_in_clk`` is one core period, 6.25 ns at the grade, and still
+serves. A Gray pointer changes at most once per edge of its own clock, and
+all its bits arrive within 6.25 ns, no longer than the launching period on
+either side (6.25 ns and 10 ns). Each change has thus reached the
+synchronizer before any bit of the next can arrive, and a sampling edge sees
+the old pointer or the new one. A FIFO word meets the same bound, while its
+pointer needs two edges of the reading clock to cross. The paths stay inside
+one band end (receive FIFO in band_west, transmit FIFO in band_east), and the
+latest bounded arrival in the trial run was 3.05 ns.
+
+The worst setup path of the trial's chip sign-off is a host input on
+``host_in_clk``, which the grade leaves at 10 ns. Its margin is what the test
+modes' hold delay in front of the host registers leaves (section Layout
+flow), so it follows the layout and not the core period.
+
+**SRAM read.** Each SRAM has its own clock gate (``u_bankN.g_bank[b].u_gate``),
+whose net clocks the SRAM and its capture registers. The SRAM's
+clock-to-output time is 5.2 to 5.3 ns at the slow corner, up to
+1.05 x 5.3 = 5.57 ns with the 5 % derate, so the read path leaves
+6.25 - 0.21 - 5.57 - 0.32 = 0.15 ns for wire and skew after the uncertainty
+and the register's setup time. The register's clock leaf is a branch of the
+same gated net, and the part of the two clock paths below the gate is short
+(the common path's pessimism is removed), so the skew between the SRAM pin
+and the register is tenths of a nanosecond either way and, where the
+register is later, adds to the slack. A read pin drives its capture register
+directly where placement keeps the register within 150 um of the pin, and
+through one buffer otherwise (*Floorplan*, section List wires). The slack of
+all 1,024 read bits at the slow corner, on the extracted layout, is
+sign-off's setup check.
+
+Should the read path miss, a later clock at the capture registers is held in
+reserve, made by delay cells on their leaf nets after the tree is built. The
+time comes from the next stage, capture register to tile list pins, which had
+4.26 ns of slack at 7.142 ns in the sign-off of release 1.0 and 3.33 ns in
+the trial. The registers' hold had 1.65 ns of slack at the fast corner in the
+trial. The delay counts in the flat insertion delay and skew, so the
+registers may be delayed only up to the arrival of the latest sink, about
+0.4 ns, and the delay cells join the pin channel's fence.
+
+**Pipeline and schedule.** No register stage is added, so a spin reaches
+every *next* buffer 10 cycles after its last list read, against 13, and a
+sweep of 256 rows takes 264 cycles, 264 x 6.25 = 1650 ns. The testbench is
+unchanged and runs at ``+period_ns=6.25``, so its cycle checks are the same.
+
+The partial products of the schedule step in sweep_ctrl
+(``temperature_high``, ``penalty_low``) had 0.61 ns of slack at 7.142 ns in
+release 1.0 (chip flow, final report), and at the same delay would have
+0.61 - (7.142 - 6.25) = -0.28 ns. The top is resynthesized at 6.25 ns and
+repaired in layout, and so are the schedule values to the tiles' ``sched_*``
+pins. The RTL stays frozen (*Specification*, section RTL freeze), and only a
+report that names a path which only the RTL can fix would reopen it.
+
+**Trial run.** The first trial of the grade ran the flow at commit 60c9296
+into build/sca_tile_160 and build/sca_chip_160, the tile's whole sign-off,
+and at the chip only sign-off's timing checks. Setup is at the slow corner
+and hold at the fast one; sign-off times hold at the slow corner too. The
+grade's figures of record, with the power ratios and gating share measured
+at 6.25 ns, come from its whole sign-off run and the project's own checks
+(``make signoff GRADE=160``).
+
+======  ===============================  =========  =========  =========================================================
+Level   Report                           Setup      Hold       Worst setup path
+======  ===============================  =========  =========  =========================================================
+tile    flow, final report               +0.750 ns  +0.101 ns  ``u_noise.state[5]`` to ``u_decide.field_noise[11]``
+tile    sign-off                         +0.644 ns  +0.114 ns  ``u_state.read_index[2]`` to ``u_state.state_read_data[8]``
+chip    flow, final report               +0.143 ns  +0.101 ns  ``u_sweep_ctrl.penalty_factor[3]`` to ``penalty_low[22]``
+chip    sign-off, timing checks          +0.175 ns  +0.104 ns  ``host_in_valid`` to ``u_host_rx.valid_in``
+chip    sign-off, SRAM read to capture   +0.315 ns             ``u_bank3.g_bank[1]``
+======  ===============================  =========  =========  =========================================================
+
+The chip's ECO stage in the trial found ``sched_penalty[3]`` at the tiles
+0.27 ns short on the extracted layout and repaired it.
