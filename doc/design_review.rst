@@ -8,6 +8,12 @@ a failing case. Findings R1 to R15 come from that review. Findings C1 to C4
 came from a second reading of the plan. The plan was corrected for every
 finding, and the fixes stand in the *Specification* and the *Floorplan*.
 
+The plan of the 160 MHz grade (*Timing* and *Floorplan*, sections 160 MHz
+grade) was reviewed in the same way by a reviewer who had no part in it and
+read only the requirements, those two documents, the *Specification* and
+the constraints. Findings G1 to G11 come from that review. *160 MHz sign-off
+1* is the run record of ``make signoff GRADE=160`` that covers them.
+
 *Clean sign-off* is the run record of ``make signoff`` from a clean
 checkout of 25cc482, and *Release 1.0* that of the same command with the
 release bars at the release commit, 1746a8b. Every covering run named below
@@ -197,3 +203,93 @@ passed in both.
      - Testbench run capture, one capture cycle in the scan shift
        simulation, and setup and hold in capture at both corners in the
        chip's slack check (*Clean sign-off*).
+   * - G1
+     - The schedule and state read wires run from band_west to the control pins
+       of the farthest tile, up to about 3 mm. At 1.0 ns a mm, 0.6 + 3.0 + 0.8 =
+       4.4 ns exceeds the 4.1 ns input budget by 0.3 ns, and the trial's ECO
+       stage found ``sched_penalty[3]`` 0.27 ns short on the extracted layout.
+     - moderate
+     - The budget row gives the 3 mm path and its estimated miss. The wires are
+       repeated and repaired in layout, the ECO stage repairs what the extracted
+       layout misses, and no multicycle path is taken.
+     - Setup at the slow corner in sign-off's slack check of sca_chip_160 and in
+       the flat timing check (``make flat-timing-chip GRADE=160``).
+   * - G2
+     - The SRAM read path leaves 6.25 - 0.21 - 1.05 x 5.3 - 0.32 = 0.15 ns for
+       wire and skew, not the 0.22 ns stated, and a read buffer beyond 150 um of
+       wire cannot fit in it.
+     - moderate
+     - Figure corrected. The read pin drives the register directly where it
+       stands within 150 um. The later capture clock stays in reserve, bounded
+       by the latest sink's arrival.
+     - Setup of all 1,024 read bits in sign-off's slack check of sca_chip_160.
+   * - G3
+     - The chip's Metal1 current density, 0.81 of the limit at 140 MHz, fails if
+       it grows by more than 1 / 0.81 = 1.23 times, and the tile's IR drop grew
+       1.38 times in the trial, more than the clock.
+     - moderate
+     - The scaled figures are marked as estimates, and the grade keeps the
+       release's grid only if the measured figure holds.
+     - ``make current-density-chip GRADE=160`` and ``current-density-tile``,
+       sign-off's ir check at both levels of the grade.
+   * - G4
+     - The tile's IR drop rests on sign-off's power of about 3 mW a tile, while
+       the supply plan counts about 46 mW for four tiles. At the larger figure
+       the drop could exceed the tile's 1.0 % share.
+     - moderate
+     - The *Floorplan* states which power each figure uses. At the power check's
+       figure, about four times sign-off's, the tile's drop is about 0.44 %.
+     - Sign-off's ir check of sca_tile_160, and the power results in the
+       *Integration notes*.
+   * - G5
+     - The grade's period lives only in ``CORE_PERIOD``, and the func files fall
+       back to 7.142 ns without it, so a run or a hand-off SDC without the
+       variable would time the grade at 140 MHz.
+     - moderate
+     - The grade's sign-off configurations set the variable for their func mode,
+       and sign-off's sdc check fails a clock period longer than the limit's
+       6.25 ns. The hand-off writes the period into the chip's SDC as a number
+       and fails where it still reads the environment.
+     - Sign-off's sdc check and period figure of both grade levels, and ``make
+       handoff GRADE=160``.
+   * - G6
+     - The plan and its trial table show hold at the fast corner only, while the
+       SRAM inputs and the test modes' hold delay need more at the slow corner.
+     - minor
+     - Sign-off times hold at every corner and mode. The trial table says so.
+     - Sign-off's slack check of both grade levels, hold at the slow, typical
+       and fast corners.
+   * - G7
+     - The ``rst_n`` row described the chip's path as the synchronizer next to
+       the clock root and 2 mm of wire, 3.4 ns against its 3.0 ns budget.
+     - minor
+     - The tiles' synchronizer stands in trunk_end at the cluster centre, within
+       about 0.6 mm of every tile's pin. The row now says so.
+     - Recovery and removal at the tile pins in the flat timing check of the
+       grade.
+   * - G8
+     - Nothing in the plan measured idle, half load or the gated share on the
+       grade's netlists.
+     - minor
+     - The power runs and the gating share run on the grade's final netlists at
+       ``+period_ns=6.25``.
+     - ``make power-ratio GRADE=160`` and ``make gating-share GRADE=160``.
+   * - G9
+     - The band_west start area was given as 106,900 um2 (56 %) in one section
+       and 102,700 um2 (54.1 %) in another.
+     - minor
+     - Both sections now give the regions stage log's figure.
+     - ``make check-floorplan GRADE=160``.
+   * - G10
+     - The reserve's delay cells would stand outside every region, which fails
+       the floorplan check's keep-out rule.
+     - minor
+     - They would join the pin channel's fence. The reserve was not needed.
+     - ``make check-floorplan GRADE=160``.
+   * - G11
+     - A broadcast input is launched by another tile, whose output budget
+       guarantees 0.0 ns, and the tiles' mean arrivals differ, so the tile does
+       not fix that input's hold alone.
+     - minor
+     - The statement is corrected. The broadcast's hold rests on the chip.
+     - Hold at the fast corner in the flat timing check of the grade.

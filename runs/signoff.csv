@@ -15,6 +15,22 @@ sca_chip,setup_slack_ns,0.598558
 sca_chip,synth_cells,8815
 sca_chip,timed_endpoints,27432
 sca_chip,wire_length_um,2.69723e+06
+sca_chip_160,bench_power_from_ns,249792
+sca_chip_160,bench_power_to_ns,276212
+sca_chip_160,bench_sweep_cycles,264
+sca_chip_160,cell_area_um2,294069
+sca_chip_160,core_area_um2,6.77456e+06
+sca_chip_160,die_area_um2,1.09296e+07
+sca_chip_160,excepted_endpoints,3586
+sca_chip_160,exceptions,20
+sca_chip_160,hold_slack_ns,0.104242
+sca_chip_160,max_delays_ns,26.25
+sca_chip_160,period_ns,6.25
+sca_chip_160,power_mw,182.551
+sca_chip_160,setup_slack_ns,0.175269
+sca_chip_160,synth_cells,8855
+sca_chip_160,timed_endpoints,27432
+sca_chip_160,wire_length_um,2.54706e+06
 sca_tile,bench_power_from_ns,250262
 sca_tile,bench_power_to_ns,280452
 sca_tile,bench_sweep_cycles,264
@@ -30,3 +46,18 @@ sca_tile,setup_slack_ns,0.842056
 sca_tile,synth_cells,14786
 sca_tile,timed_endpoints,9410
 sca_tile,wire_length_um,1.19123e+06
+sca_tile_160,bench_power_from_ns,249792
+sca_tile_160,bench_power_to_ns,276212
+sca_tile_160,bench_sweep_cycles,264
+sca_tile_160,cell_area_um2,259283
+sca_tile_160,core_area_um2,474647
+sca_tile_160,die_area_um2,486985
+sca_tile_160,excepted_endpoints,0
+sca_tile_160,exceptions,2
+sca_tile_160,hold_slack_ns,0.113894
+sca_tile_160,period_ns,6.25
+sca_tile_160,power_mw,3.05588
+sca_tile_160,setup_slack_ns,0.643587
+sca_tile_160,synth_cells,14619
+sca_tile_160,timed_endpoints,9410
+sca_tile_160,wire_length_um,1.21694e+06
