@@ -10,7 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -connect_to_pads
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width \
   -spacings $ring_spacing -core_offsets $ring_offset -connect_to_pads
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# The rails stop at the core's edge. Joined to the ring, they carried the
+# ring's current into the core alongside the straps, and the rail ends
+# beside the west edge passed the Metal1 DC limit once the tiles' power on
+# the workload window was counted.
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset_x -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
