@@ -26,7 +26,7 @@ sca_chip_160,exceptions,20
 sca_chip_160,hold_slack_ns,0.104242
 sca_chip_160,max_delays_ns,26.25
 sca_chip_160,period_ns,6.25
-sca_chip_160,power_mw,182.551
+sca_chip_160,power_mw,230.897
 sca_chip_160,setup_slack_ns,0.175269
 sca_chip_160,synth_cells,8855
 sca_chip_160,timed_endpoints,27432
@@ -41,7 +41,7 @@ sca_tile,excepted_endpoints,0
 sca_tile,exceptions,2
 sca_tile,hold_slack_ns,0.110867
 sca_tile,period_ns,7.142
-sca_tile,power_mw,2.99536
+sca_tile,power_mw,13.255
 sca_tile,setup_slack_ns,0.842056
 sca_tile,synth_cells,14786
 sca_tile,timed_endpoints,9410
@@ -56,7 +56,7 @@ sca_tile_160,excepted_endpoints,0
 sca_tile_160,exceptions,2
 sca_tile_160,hold_slack_ns,0.113894
 sca_tile_160,period_ns,6.25
-sca_tile_160,power_mw,3.05588
+sca_tile_160,power_mw,15.1425
 sca_tile_160,setup_slack_ns,0.643587
 sca_tile_160,synth_cells,14619
 sca_tile_160,timed_endpoints,9410
