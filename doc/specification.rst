@@ -192,7 +192,9 @@ Clock             Source                                       Period    Modes
 ================  ===========================================  ========  ==============
 
 ``host_in_clk`` is asynchronous to ``clk``. Setup uncertainty is 210 ps and
-hold uncertainty 50 ps for every clock in every mode.
+hold uncertainty 50 ps for every clock in every mode. The 160 MHz grade
+runs ``clk`` at 6.25 ns in func and changes nothing else in this table
+(*Timing*, section 160 MHz grade).
 
 =======  =============  ===========  =================  ===================
 Mode     ``test_mode``  ``scan_en``  Host domain clock  Use
@@ -394,4 +396,6 @@ synchronizer's test-mode multiplexer a cell of its own (run record *Chip
 sign-off 1*). A later change of the RTL needs a reason from a sign-off
 report, a review finding or a failing test, and is recorded in ``runs/``
 with that reason. Testbench runs that catch surviving mutants may still be
-added.
+added. The 160 MHz grade is built from the same frozen RTL, since no report
+of that grade named a path that only the RTL could fix (run record *160 MHz
+sign-off 1*).

@@ -179,6 +179,24 @@ In capture the host and core domains share ``clk``, so the paths between
 them, which are crossings in func, are timed for setup and hold across two
 clock trees of unlike depth.
 
+Clock skew
+----------
+
+The 0.8 ns skew limit applies to the spread of the core clock's arrival
+over every flop and SRAM clock pin, counted flat from the pad through the
+tiles like the insertion delay, because the port budgets above allow for
+skew between a register of the top and the registers of a tile.
+``make clock-insertion-chip`` measures it from the late arrivals of ``clk``
+in func on sign-off's netlists and parasitics of both levels, at the slow
+corner. Sign-off's ``clock_skew_ns`` is another figure. It is the spread
+over the top's own registers and lockup latches in every mode, without the
+SRAMs and tiles, and its largest value comes from shift, where
+``scan_lockup_3`` counts at the falling edge that opens it. The skew that
+each path sees, with derates and the common path's pessimism removed, is
+part of every setup and hold slack and has no limit of its own. The figures
+of both grades are given in *Integration notes*, section Clock skew
+figures.
+
 Layout flow
 -----------
 

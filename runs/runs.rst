@@ -140,3 +140,40 @@ area without filler cells.
      - 0, 0
      - 0 markers, deck clean
      - 310,293
+   * - 160 MHz sign-off 1, tile at 6.25 ns (tile unchanged since)
+     - 60c9296, signed off at 78ce3e8
+     - tile, SIGNOFF PASS
+     - 0.644
+     - 0.000
+     - 0.114
+     - 6, 3
+     - 0 markers, deck clean
+     - 259,283
+   * - 160 MHz sign-off 1, chip at 6.25 ns, rails joined to the ring
+     - 60c9296, signed off at 78ce3e8
+     - chip, SIGNOFF PASS; current density 1.13 once the tiles' power
+       window was counted (run record *Tile power window*)
+     - 0.175
+     - 0.000
+     - 0.104
+     - 0, 0
+     - 0 markers, deck clean
+     - 294,069
+   * - Tile power window, chip at 6.25 ns, rails off the ring
+     - 228ea2d, working build
+     - chip, slack, electrical, clocks, power and IR checks
+     - 0.084
+     - 0.000
+     - 0.100
+     - 0, 9
+     - 0 markers
+     - not read
+   * - Tile power window, chip at 7.142 ns, rails off the ring
+     - 228ea2d, working build
+     - chip, slack, electrical, clocks, power and IR checks
+     - 0.610
+     - 0.000
+     - 0.094
+     - 0, 2
+     - 0 markers
+     - not read
