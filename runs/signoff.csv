@@ -2,35 +2,35 @@ name,figure,value
 sca_chip,bench_power_from_ns,250262
 sca_chip,bench_power_to_ns,280452
 sca_chip,bench_sweep_cycles,264
-sca_chip,cell_area_um2,310293
+sca_chip,cell_area_um2,309299
 sca_chip,core_area_um2,6.77456e+06
 sca_chip,die_area_um2,1.09296e+07
-sca_chip,excepted_endpoints,3586
+sca_chip,excepted_endpoints,3592
 sca_chip,exceptions,20
-sca_chip,hold_slack_ns,0.070358
+sca_chip,hold_slack_ns,0.094177
 sca_chip,max_delays_ns,27.142
 sca_chip,period_ns,7.142
-sca_chip,power_mw,165.011
-sca_chip,setup_slack_ns,0.598558
+sca_chip,power_mw,206.063
+sca_chip,setup_slack_ns,0.610434
 sca_chip,synth_cells,8815
-sca_chip,timed_endpoints,27432
-sca_chip,wire_length_um,2.69723e+06
+sca_chip,timed_endpoints,27435
+sca_chip,wire_length_um,2.68978e+06
 sca_chip_160,bench_power_from_ns,249792
 sca_chip_160,bench_power_to_ns,276212
 sca_chip_160,bench_sweep_cycles,264
-sca_chip_160,cell_area_um2,294069
+sca_chip_160,cell_area_um2,293837
 sca_chip_160,core_area_um2,6.77456e+06
 sca_chip_160,die_area_um2,1.09296e+07
-sca_chip_160,excepted_endpoints,3586
+sca_chip_160,excepted_endpoints,3580
 sca_chip_160,exceptions,20
-sca_chip_160,hold_slack_ns,0.104242
+sca_chip_160,hold_slack_ns,0.099587
 sca_chip_160,max_delays_ns,26.25
 sca_chip_160,period_ns,6.25
-sca_chip_160,power_mw,230.897
-sca_chip_160,setup_slack_ns,0.175269
+sca_chip_160,power_mw,230.8
+sca_chip_160,setup_slack_ns,0.084007
 sca_chip_160,synth_cells,8855
-sca_chip_160,timed_endpoints,27432
-sca_chip_160,wire_length_um,2.54706e+06
+sca_chip_160,timed_endpoints,27429
+sca_chip_160,wire_length_um,2.5443e+06
 sca_tile,bench_power_from_ns,250262
 sca_tile,bench_power_to_ns,280452
 sca_tile,bench_sweep_cycles,264
