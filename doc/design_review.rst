@@ -11,13 +11,15 @@ finding, and the fixes stand in the *Specification* and the *Floorplan*.
 The plan of the 160 MHz grade (*Timing* and *Floorplan*, sections 160 MHz
 grade) was reviewed in the same way by a reviewer who had no part in it and
 read only the requirements, those two documents, the *Specification* and
-the constraints. Findings G1 to G11 come from that review. *160 MHz sign-off
-1* is the run record of ``make signoff GRADE=160`` that covers them.
+the constraints. Findings G1 to G11 come from that review. Every check named
+against them passed in ``make signoff GRADE=160`` of run record *160 MHz
+sign-off 1* and again, on the layouts of release 1.1, in run record
+*Release 1.1*.
 
 *Clean sign-off* is the run record of ``make signoff`` from a clean
 checkout of 25cc482, and *Release 1.0* that of the same command with the
 release bars at the release commit, 1746a8b. Every covering run named below
-passed in both.
+passed in both, and in both grades of *Release 1.1*.
 
 .. list-table::
    :header-rows: 1

@@ -177,3 +177,39 @@ area without filler cells.
      - 0, 2
      - 0 markers
      - not read
+   * - Release 1.1, tile at 7.142 ns (clean run)
+     - 0ecf770, released as 87fa1ba
+     - tile, SIGNOFF PASS
+     - 0.842
+     - 0.000
+     - 0.111
+     - 0, 0
+     - 0 markers, deck clean
+     - 258,374
+   * - Release 1.1, chip at 7.142 ns, rails off the ring (clean run)
+     - 0ecf770, released as 87fa1ba
+     - chip, SIGNOFF PASS
+     - 0.610
+     - 0.000
+     - 0.094
+     - 0, 0
+     - 0 markers, deck clean
+     - 309,299
+   * - Release 1.1, tile at 6.25 ns (clean run)
+     - 0ecf770, released as 87fa1ba
+     - tile, SIGNOFF PASS
+     - 0.644
+     - 0.000
+     - 0.114
+     - 6, 3
+     - 0 markers, deck clean
+     - 259,283
+   * - Release 1.1, chip at 6.25 ns, rails off the ring (clean run)
+     - 0ecf770, released as 87fa1ba
+     - chip, SIGNOFF PASS
+     - 0.084
+     - 0.000
+     - 0.100
+     - 0, 0
+     - 0 markers, deck clean
+     - 293,837

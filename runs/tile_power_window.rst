@@ -54,7 +54,7 @@ current density, Metal1 (limit 1.0)            0.384       0.461
 current density, worst layer (TopMetal1)       0.527       0.595
 chip IR drop (limit 2.0 %)                     1.64 %      1.85 %
 tile IR drop (limit 1.0 %)                     0.39 %      0.39 %
-IR drop over both levels (limit 3 %)           2.03 %      2.24 %
+IR drop over both levels (limit 3 %)           2.03 %      2.25 %
 chip setup slack, slow corner                  see below   +0.084 ns
 chip hold slack, fast corner                   see below   +0.100 ns
 flat clock skew (limit 0.8 ns)                 see below   0.743 ns
