@@ -453,8 +453,85 @@ names, and the grade would then no longer share the release's grid.
 Spare cells
 -----------
 
-Neither grade's layout holds spare cells. Every placed cell serves the
-netlist, its scan, clock tree, repair or antenna protection, and the rest of
-each row is filler. A change that rewires metal alone therefore has no cells
-to use and cannot be made on these layouts. A functional change can, as an
-ECO whose new cells are placed in the free room of their region and routed.
+Both levels carry spare cells from release 1.2 on, so that a change of
+function that needs a few gates or a register can be made in the metal
+layers alone. Spares come in groups of 16 cells of the kinds below, which
+cover an inversion, a gate of two or three inputs, an and-or-invert, a
+select, a repeater and a register.
+
+==================  =====  ==============================================
+Cell                Count  Use in a change
+==================  =====  ==============================================
+sg13g2_inv_1        2      inversion, or a buffer of two inverters
+sg13g2_nand2_1      2      two-input NAND, AND with an inverter
+sg13g2_nand3_1      1      three-input NAND
+sg13g2_nor2_1       2      two-input NOR, OR with an inverter
+sg13g2_nor3_1       1      three-input NOR
+sg13g2_a21oi_1      2      and-or-invert, ``!(A1 & A2 | B1)``
+sg13g2_mux2_1       1      2:1 select
+sg13g2_buf_2        1      repeater on a short wire
+sg13g2_buf_4        1      repeater on a longer wire or a fanout
+sg13g2_sdfrbpq_1    2      register with reset and scan, as the design's
+==================  =====  ==============================================
+
+Every input of a group is tied low by the group's own sg13g2_tielo cells,
+each driving at most eight pins, the kit's fanout limit. Outputs are left
+open. A spare register therefore has its clock, data, scan data, scan
+enable and reset tied low. It sits in reset with Q at 0, takes no clock
+edge and stands on no scan chain, so the chains and their lengths are as
+without spares. Spares are created after global placement, once the chains
+are stitched, and legalisation places them. The gates and tie cells are
+marked dont_touch, so that repair neither sizes nor removes them. The
+registers are not, since the clock tree step stops on a dont_touch
+register. Nothing after placement connects to a spare, which every stage
+up to the final DEF keeps as it is.
+
+A change that takes a spare register joins its clock pin to the nearest
+leaf net of its domain's tree (behind the same clock gate as the registers
+it works with), its reset to their reset net, and, to keep full scan, its
+scan data to the scan output of a neighbouring register of the same
+chain and its own output to the scan data of that register's successor,
+with the scan enable on the chain's ``scan_en`` net. Sign-off's scan and
+clock checks then see an ordinary register. Until then, the project's
+gating share check leaves out registers whose clock pin is tied, and prints
+how many it left out.
+
+**Places.** Groups go where a change is likely to need a gate: beside the
+logic of each region, so that the wire from a spare to the nets of a change
+stays short. The tile has 20 groups on a grid of five columns by four rows,
+each at the centre of its 209 x 113 um cell, which covers its control and
+its datapath rows alike. No point of the tile's core is more than
+105 + 57 = 162 um from the nearest group. The chip has 21 groups in its
+fences.
+
+=======================  ======  =======================================  ===========================
+Region                   Groups  Place                                    Farthest point (um)
+=======================  ======  =======================================  ===========================
+pin channel, each of 8   2       over each SRAM's half of the channel     196 + 42 = 238
+band_west                3       at 1/6, 1/2 and 5/6 of its height        115 + 137 = 252
+band_east                2       at 1/4 and 3/4 of its height             28 + 206 = 234
+=======================  ======  =======================================  ===========================
+
+A metal-only change may therefore route up to about 250 um from a register
+of the chip's logic, or 160 um inside a tile, to its nearest group, at
+about 0.1 ns a 100 um on Metal2 to Metal4 at the slow corner. The channel
+groups serve the capture registers and the list sequencer of their banks,
+band_west serves host receive, the packet engine and sweep control, and
+band_east serves host transmit.
+
+**Counts.** At 16 cells a group the tile holds 320 spares and the chip's top
+336, against about 16,600 and 14,700 logic cells (every cell but fill,
+antenna diodes and pads), about 2 % of each. The tie cells add 5 a group.
+Utilization at the start of placement is measured without spares as
+before. The final utilization is given with and without them in
+*Integration notes*.
+
+**Metal-only change.** A metal-only change takes a copy of the routed
+level, connects spare pins to the nets of the change in place of their tie
+nets, destroys the wires of every net whose pins changed and routes those
+nets again, with no cell added, moved or removed and the fill unchanged.
+``make eco-demo-metal-tile`` and ``make eco-demo-metal-chip`` make one such
+change on each level and judge it with a sign-off configuration of its own,
+whose ``[frozen]`` section keeps the base layers of the routed start and
+whose equivalence runs against the changed RTL. The hand-off lists every
+spare with its group and place.

@@ -158,3 +158,15 @@ written from the routed database and its Liberty views from the final
 database and its extracted parasitics, one session for each corner. Each
 view is written from the func constraints without the driving cells and the
 case analysis, since the chip's own tree and buffers drive the tile's ports.
+
+Spare cells
+-----------
+
+Twenty groups of 16 spare cells (*Floorplan*, section Spare cells) stand on
+a grid of five columns by four rows over the core, one at the centre of
+each 209 x 113 um cell, so that every point of the core lies within 162 um
+of a group, wherever placement puts the control logic and the datapath
+rows. The spares are created
+after the first global placement and the chain's stitching, and are
+legalised with the rest.
+

@@ -239,6 +239,79 @@ host inputs have room for it in func. The scan inputs of chains that start
 on a host-domain flop would not under the bound of one core period that
 covers the crossings, so they take the 20 ns bound of the reset pins.
 
+Crosstalk bound
+---------------
+
+No tool on this machine analyses crosstalk, so each layout is timed under a
+bound on it instead. Sign-off's extraction keeps every coupling capacitance
+of 0.1 fF and more between two nets, and grounds the smaller ones. The
+bound reads those parasitics twice in one on-chip-variation session. The
+late set counts every coupling capacitance twice to ground, as if each
+neighbour switched the other way at the same time, and the early set
+counts it as zero, as if each switched the same way. Setup then sees
+slowed data and launch clock against a sped capture clock, and hold the
+reverse. The timer's ``read_spef`` takes the factor as
+``-coupling_reduction_factor``. A small case of a few cells and a
+hand-written SPEF, run with every check, shows what the timer does with
+the factors 0, 1 and 2 and which set each side of a path takes.
+
+The bound runs on the tile alone, on the chip's top with the tile's views,
+and flat over both netlists, in every mode (func and shift in the tile;
+func, shift and capture in the chip), at both grades, with setup at the
+slow corner and hold at the fast one. Its target is setup and hold slack not
+below zero everywhere, with the uncertainties of the constraint files. It
+is a bound and not a crosstalk analysis: it takes no timing windows and no
+slews of the neighbours, so it assumes the worst alignment of every
+neighbour on every net, which overstates most nets, while a neighbour much
+sharper than its victim can couple more than twice its capacitance, which
+the bound does not cover.
+
+The nets that the bound is expected to bite are the long parallel buses:
+the list wires in the corridors and pin channels, the schedule, seed and
+state read wires through the tile channels, and the broadcast network. A
+miss is judged at global route and fixed in this order: the driver's size,
+by the flow's repair reading the bound's parasitics on the extracted
+layout; the layer; wider spacing for the bus by a non-default rule; and the
+router's crosstalk repair, with the reset and SRAM input nets kept out of
+it (*Chip route 1* in the run records).
+
+**Glitch.** A net whose coupling is more than half of its total
+capacitance is listed with its driver. A glitch on a clock, reset, scan
+enable or SRAM control net would be taken as an edge, so any such net in the
+list is routed with a non-default rule of twice the spacing. The other
+listed nets end on registers that sample them at the clock edge, where a
+glitch is covered by the bound on setup and hold.
+
+**Clock wires.** The trunk is routed with twice the width and twice the
+spacing. Below it, the chip's branches and every tile's tree use the
+default width and spacing of their layers. The chip's clock nets take
+TopMetal1 and TopMetal2, where they have few neighbours, and the tile's
+take Metal2 to Metal4 like the signals. The skew under the bound is the
+flat skew of ``make clock-insertion-chip`` with the late set on the clock
+paths.
+
+Host inputs and SRAM read lines
+-------------------------------
+
+The hold cells in front of the host registers are sized at the clock tree
+step for the test modes. On the extracted layout of release 1.1 they left
+up to 0.66 ns of hold slack at the fast corner in capture and shift, while
+the func setup of ``host_in_data[14]`` at the slow corner was 0.084 ns at
+160 MHz. A cell of that chain costs about three times as much at the slow
+corner as at the fast one. The route stage therefore trims each host
+input's chain on the extracted layout, taking cells off, largest first,
+while the input's hold slack at the fast corner stays above 0.2 ns in
+every mode. In a trial on release 1.1's 160 MHz layout one cell came off
+each of the 18 inputs, and the setup of ``host_in_data[14]`` went to
+0.76 ns.
+
+At 140 MHz, global placement drew the capture registers along their pin
+channels towards the corridors, up to 150 um and more from the SRAM's read
+pin, and the route stage buffered those read lines. Placement now moves
+every capture register to its read pin, in the row of its fence nearest
+the pin, before the chains are stitched, as the 160 MHz layout came out
+unaided. No read line should then need a buffer in either grade.
+
 160 MHz grade
 -------------
 
