@@ -27,6 +27,7 @@ PNR_UNMATCHED = grep -E 'WARNING STA-[0-9]+\] .*(not found|does nothing)'
 # clocks, clk by default; with several, the control rule is off, so glitches
 # and crossings go unchecked.
 EQUIV_TIMEOUT = 3600
+EQUIV_LOG := eqcheck.log
 define EQUIV
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH_REFERENCE) --top $(2) $(foreach p,$(4),-G $(p)) $(foreach l,$(7),--lib $(l)) \
@@ -49,7 +50,7 @@ define EQUIV
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_TIMEOUT)"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	  echo "log_file: '$(EQUIV_LOG)'"; } > $(1)/job.yaml
 	cd $(1) && eqcheck --config job.yaml
 endef
 
