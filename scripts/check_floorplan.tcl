@@ -13,6 +13,8 @@ array set target {
   tile_channel 30.0
   corridor 60.0
   chains 4
+  tile_spare_groups 20
+  top_spare_groups 21
 }
 
 set failures 0
@@ -137,6 +139,65 @@ proc is_scan_flop {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
+# spares and their ties, by the names that the flow gives them
+source [file join $root flow spares.tcl]
+set spare_pattern "^spare_.+_([join [lmap {kind master count} $spare_kinds { set kind }] |])_\\d+\$|^spare_.+_tie\\d+\$"
+foreach {kind master count} $spare_kinds {
+  if {$kind eq "flop"} {
+    set spare_flops_per_group $count
+  }
+}
+
+proc is_spare {name} {
+  return [regexp $::spare_pattern $name]
+}
+
+proc tied_clock {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_spare_flop {inst} {
+  return [expr {[is_scan_flop $inst] && [string match spare_*_flop_* [$inst getName]] && [tied_clock $inst]}]
+}
+
+# Spare flops hold their clock on a tie cell and stay off the chains. A flop
+# that has only one of the two marks fails, so that a spare joined to a clock
+# without its scan connections, or a live flop left with a tied clock, is
+# caught here rather than as a short chain.
+proc spare_flops {expected chained} {
+  set found 0
+  set wrong {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set named [string match spare_*_flop_* $name]
+    set tied [tied_clock $inst]
+    if {$named && $tied} {
+      incr found
+      if {$name in $chained} {
+        lappend wrong "$name on a chain"
+      }
+    } elseif {$named} {
+      lappend wrong "$name clocked"
+    } elseif {$tied} {
+      lappend wrong "$name tied, not a spare"
+    }
+  }
+  result spare-flops [expr {$found == $expected && ![llength $wrong]}] \
+    "$found of $expected with the clock on a tie cell, off the chains [lrange $wrong 0 3]"
+}
+
 if {$level eq "chip"} {
   source [file join $root flow chip settings.tcl]
   foreach lef [list $tech_lef $cell_lef $io_lef $sram_lef $bondpad_lef $tile_lef] {
@@ -149,7 +210,7 @@ if {$level eq "chip"} {
   read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 }
 # cell area of a DEF's components, from its COMPONENTS section, for the
-# standard cells whose masters are loaded
+# standard cells whose masters are loaded, spares left out
 proc start_cell_area {def} {
   if {![file readable $def]} {
     error "check: no start database $def"
@@ -163,10 +224,13 @@ proc start_cell_area {def} {
       set inside 1
     } elseif {[regexp {^END COMPONENTS} $line]} {
       break
-    } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+    } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> inst name]} {
       set master [$db findMaster $name]
       if {$master eq "NULL" || $master eq ""} {
         error "check: no LEF for $name in $def"
+      }
+      if {[is_spare $inst]} {
+        continue
       }
       if {[string match CORE* [$master getType]]} {
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -185,11 +249,23 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 }
 
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
+set spare_ties 0
 set cells {}
 foreach inst [$block getInsts] {
   if {[is_logic $inst]} {
     lappend cells $inst
-    set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
+    set area [area_um2 [$inst getBBox]]
+    set cell_area [expr {$cell_area + $area}]
+    if {[is_spare [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      if {[regexp {_tie\d+$} [$inst getName]]} {
+        incr spare_ties
+      } else {
+        incr spare_cells
+      }
+    }
   }
 }
 
@@ -198,8 +274,11 @@ if {$level eq "tile"} {
   set core [box_um [$block getCoreArea]]
   lassign $core x1 y1 x2 y2
 
-  # utilization
-  set share [expr {100.0 * $cell_area / (($x2 - $x1) * ($y2 - $y1))}]
+  # utilization, spares apart
+  set core_area [expr {($x2 - $x1) * ($y2 - $y1)}]
+  set share [expr {100.0 * ($cell_area - $spare_area) / $core_area}]
+  puts [format "spares: %d cells and %d ties, %.0f um2, %.1f %% of the core" $spare_cells $spare_ties $spare_area \
+    [expr {100.0 * $spare_area / $core_area}]]
   result utilization [expr {$share >= $target(tile_utilization) - $target(below) && $share <= $target(tile_utilization) + $target(above)}] \
     [format "%.1f %% of the core, start target %.0f %%" $share $target(tile_utilization)]
 
@@ -278,13 +357,17 @@ if {$level eq "tile"} {
   result routing-layers [expr {![llength $bad]}] \
     "signals Metal1 to Metal4, supply on Metal5 [lrange [lsort -unique $bad] 0 4]"
 
-  # scan chain
-  set flops [llength [lmap inst [$block getInsts] { if {![is_scan_flop $inst]} continue; set inst }]]
+  # scan chain, spare flops apart
+  set flops [llength [lmap inst [$block getInsts] {
+    if {![is_scan_flop $inst] || [is_spare_flop $inst]} continue
+    set inst
+  }]]
   set end_net [[$block findBTerm scan_out] getNet]
   lassign [trace_chain [[$block findBTerm scan_in] getNet] $end_net] done passed
-  set stitched [llength [lmap inst $passed { if {![is_scan_flop $inst]} continue; set inst }]]
+  set stitched [llength [lmap inst $passed { if {![is_scan_flop $inst] || [is_spare_flop $inst]} continue; set inst }]]
   result scan-chain [expr {$done && $stitched == $flops && $flops > 0}] \
     "one chain through $stitched of $flops scan flops"
+  spare_flops [expr {$target(tile_spare_groups) * $spare_flops_per_group}] [lmap inst $passed { $inst getName }]
 } else {
   set tiles {}
   set srams {}
@@ -444,6 +527,8 @@ if {$level eq "tile"} {
   }
   set start_area [start_cell_area $::env(CHECK_START_DEF)]
   set start_share [expr {100.0 * $start_area / $fence_area}]
+  puts [format "spares: %d cells and %d ties, %.0f um2, %.1f %% of the fences" $spare_cells $spare_ties $spare_area \
+    [expr {100.0 * $spare_area / $fence_area}]]
   set share [expr {100.0 * $cell_area / $region_area}]
   set fullest 0.0
   foreach name [lsort [array names room]] {
@@ -529,6 +614,7 @@ if {$level eq "tile"} {
 
   # four chains, each through one tile
   set through {}
+  set chained {}
   set broken {}
   for {set chain 0} {$chain < $target(chains)} {incr chain} {
     set ends {}
@@ -552,6 +638,7 @@ if {$level eq "tile"} {
     }
     lassign $ends start end
     lassign [trace_chain $start $end] done passed
+    lappend chained {*}[lmap inst $passed { $inst getName }]
     set blocks [lmap inst $passed { if {![[$inst getMaster] isBlock]} continue; $inst getName }]
     if {!$done || [llength $blocks] != 1} {
       lappend broken "chain $chain: [expr {$done ? "[llength $blocks] tiles" : "not stitched"}]"
@@ -560,6 +647,7 @@ if {$level eq "tile"} {
   }
   result scan-chains [expr {![llength $broken] && [llength [lsort -unique $through]] == 4}] \
     "$target(chains) chains, one tile each [lrange $broken 0 3]"
+  spare_flops [expr {$target(top_spare_groups) * $spare_flops_per_group}] $chained
 }
 
 if {$failures} {

@@ -33,6 +33,17 @@ gating-share:
 gating-share-bad:
 	@status=0; $(GATING) gating_bad=tests/cases/gating_bad.v || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "gating-share-bad: status $$status, not a failed share"; exit 1; fi
+	@status=0; $(GATING) spares_gating_bad=tests/cases/spares_gating_bad.v > $(CHECKS_DIR)/gating-share-spares-bad.log 2>&1 \
+	  || status=$$?; if [ $$status -ne 1 ] || ! grep -q 'not named as spares' $(CHECKS_DIR)/gating-share-spares-bad.log; then \
+	  echo "gating-share-bad: a tied-clock flop not named as a spare passed"; cat $(CHECKS_DIR)/gating-share-spares-bad.log; exit 1; fi
 	@echo "gating-share-bad: failed as it must"
+
+# A spare in use must fail the spare list of the finish stage.
+.PHONY: spares-list-bad
+spares-list-bad: tile-place
+	@mkdir -p $(CHECKS_DIR)
+	@SPARES_DB=$(TILE_PLACE).odb SPARES_BAD_DIR=$(CHECKS_DIR)/spares_bad $(PNR) tests/cases/spares_list_bad.tcl \
+	  > $(CHECKS_DIR)/spares-list-bad.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/spares-list-bad.log; exit 1; }
+	@grep '^spares-bad:' $(CHECKS_DIR)/spares-list-bad.log
 
 checks: reset-xcheck reset-xcheck-bad gating-share gating-share-bad

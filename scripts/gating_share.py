@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 LIMIT_PCT = 90.0
+SPARE_FLOP = re.compile(r"^spare_.+_flop_\d+$")
 
 
 class Cell:
@@ -28,6 +29,10 @@ class Cell:
         if function.replace(" ", "") in (pin, f"!{pin}", f"({pin})'", f"{pin}'", f"!({pin})"):
             return pin
         return None
+
+    def constant(self):
+        # a tie cell: no input, and an output of a fixed value
+        return not self.inputs and any(function in ("0", "1") for function in self.outputs.values())
 
 
 def read_liberty(path, cells):
@@ -247,6 +252,9 @@ class Level:
         self.gated = 0
         self.own_flops = 0
         self.own_gated = 0
+        self.own_spares = 0
+        self.spares = 0
+        self.strays = []
         self.by_root = {}
         self.drivers = {}
         self.module = module
@@ -277,6 +285,8 @@ class Level:
             if net in self.module.aliases:
                 net = self.module.aliases[net]
                 continue
+            if net == "constant":
+                return False, "constant"
             driver = self.drivers.get(net)
             if driver is None:
                 port = net.split("[")[0]
@@ -287,6 +297,8 @@ class Level:
             cell = self.cells.get(kind)
             if cell is None:
                 return False, kind
+            if cell.constant():
+                return False, "constant"
             if cell.is_gate:
                 return True, name
             through = cell.through_pin()
@@ -302,6 +314,12 @@ class Level:
             if cell is not None and cell.is_flop:
                 clock = pins.get(cell.clock_pin) or []
                 gated, root = self.trace(clock[0]) if clock else (False, "unconnected")
+                # a flop with a constant clock is a spare, which holds no state
+                if root == "constant":
+                    self.own_spares += 1
+                    if not SPARE_FLOP.match(name.lstrip("\\")):
+                        self.strays.append(name)
+                    continue
                 self.own_flops += 1
                 self.own_gated += gated
                 if not gated:
@@ -312,6 +330,7 @@ class Level:
                 # here when the parent drives that port through a gate
                 self.flops += child.flops
                 self.gated += child.gated
+                self.spares += child.spares
                 for root, number in child.by_root.items():
                     bits = pins.get(root.split("[")[0])
                     if root in child.module.ports and bits and len(bits) == 1:
@@ -324,6 +343,7 @@ class Level:
 
         self.flops += self.own_flops
         self.gated += self.own_gated
+        self.spares += self.own_spares
 
     def share(self):
         return 100.0 * self.gated / self.flops if self.flops else 0.0
@@ -357,19 +377,30 @@ def measure(libraries, levels):
 
 
 def report(levels, limit):
-    """print the shares and return True when the whole chip is below the limit"""
+    """print the shares and return True when the whole chip is below the limit
+    or a flop left out as a spare is not named as one"""
+    strays = 0
     for name, level in levels.items():
         for root, number in sorted(level.by_root.items(), key=lambda item: -item[1])[:8]:
             print(f"{name}: {number} flops clocked from {root} without a gate")
         print(f"{name}: {level.own_gated} of its {level.own_flops} flops behind a clock gate")
+        below = f", {level.spares} with the levels below" if level.spares != level.own_spares else ""
+        print(f"{name}: {level.own_spares} flops with a constant clock left out as spares{below}")
+        if level.strays:
+            print(f"{name}: {len(level.strays)} of them not named as spares: {' '.join(level.strays[:8])}")
+            strays += len(level.strays)
         print(f"FIGURE gated_flops_pct {level.own_share():.1f} {name}")
     whole = list(levels.values())[-1]
     print(f"chip: {whole.gated} of {whole.flops} flops behind a clock gate")
     print(f"FIGURE gated_flops_pct {whole.share():.1f} chip")
+    failed = False
     if whole.share() < limit:
         print(f"gating share {whole.share():.1f}% is below {limit:.0f}%")
-        return True
-    return False
+        failed = True
+    if strays:
+        print(f"{strays} flops with a constant clock are not spares")
+        failed = True
+    return failed
 
 
 def share(arguments):

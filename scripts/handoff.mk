@@ -36,6 +36,8 @@ handoff_final_sca_tile = $(TILE_FINAL)
 handoff_final_sca_chip = $(CHIP_FINAL)
 handoff_signoff_sca_tile = $(TILE_SIGNOFF)
 handoff_signoff_sca_chip = $(CHIP_SIGNOFF)
+handoff_spares_sca_tile = $(TILE_SPARES)
+handoff_spares_sca_chip = $(CHIP_SPARES)
 HANDOFF_LEFS_sca_tile = $(TECH_LEF) $(CELL_LEF)
 HANDOFF_LEFS_sca_chip = $(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
   $(SRAM_LEF) $(HANDOFF_DIR)/lef/sca_tile.lef
@@ -66,7 +68,7 @@ HANDOFF_MODEL_UNCOMPARED := max:rst_n max:host_rst_n max:scan_in*
 HANDOFF_FILES := \
   $(HANDOFF_DIR)/gds/sca_tile.gds $(HANDOFF_DIR)/gds/sca_chip.gds \
   $(HANDOFF_DIR)/lef/sca_tile.lef $(HANDOFF_DIR)/lef/sca_chip.lef \
-  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/verilog/$(level).v \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/verilog/$(level).v $(HANDOFF_DIR)/spares/$(level).csv \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(level)_$(corner).lib $(HANDOFF_DIR)/spef/$(level)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES_$(level)),$(HANDOFF_DIR)/sdc/$(level)_$(mode).sdc)) \
   $(foreach file,$(HANDOFF_POWER_FILES),$(HANDOFF_DIR)/power/$(notdir $(file)))
@@ -74,6 +76,7 @@ HANDOFF_PAD_LIST ?= $(HANDOFF_DIR)/pad_list.csv
 
 HANDOFF_CHECKS := \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/layout_$(level).ok $(HANDOFF_WORK)/equiv_$(level).ok \
+    $(HANDOFF_WORK)/spares_$(level).ok \
     $(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(level)_$(mode)_$(corner).ok))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_sca_chip_$(corner).ok) \
   $(HANDOFF_WORK)/signoff_sca_tile.ok $(HANDOFF_WORK)/signoff_sca_chip.ok
@@ -108,6 +111,7 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/lef/sca_tile.lef,$(TILE_LEF)))
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/sca_tile_$(corner).lib,$(TILE_DIR)/views/sca_tile_$(corner).lib)))
 $(foreach file,$(HANDOFF_POWER_FILES),$(eval $(call handoff_copy,$(HANDOFF_DIR)/power/$(notdir $(file)),$(file))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/spares/$(level).csv,$(handoff_spares_$(level)))))
 
 # netlists, written again from the final databases; where the flow's own
 # netlist is there too, the two must be equal
@@ -205,6 +209,17 @@ $(HANDOFF_WORK)/layout_%.ok: scripts/handoff/layout_check.py
 	  || { cat $(HANDOFF_WORK)/layout_$*.log; exit 1; }
 	@echo "layout $*: $$(grep -c '' $(HANDOFF_DIR)/lef/$*.lef) LEF lines, $$(sed -n 's/^pins: //p' $(HANDOFF_WORK)/layout_$*.log), outline equal" > $@
 
+# read back: the spare lists against the final layouts
+handoff_spare_check = python3 scripts/handoff/spare_check.py --def $(handoff_final_$(1)).def --list $(2) --lef $(CELL_LEF) --name $(1)
+
+define handoff_spare_rule
+$(HANDOFF_WORK)/spares_$(1).ok: $(HANDOFF_DIR)/spares/$(1).csv $(handoff_final_$(1)).def scripts/handoff/spare_check.py
+	@mkdir -p $$(dir $$@)
+	$$(call handoff_spare_check,$(1),$$<) > $$@.part || { cat $$@.part; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spare_rule,$(level))))
+
 # read back: netlist, parasitics, constraints and the tile's views in the
 # timer, endpoint by endpoint against sign-off's run of the same mode and
 # corner; $(1) level, $(2) mode, $(3) corner, $(4) constraints, $(5) output,
@@ -268,19 +283,19 @@ $(HANDOFF_WORK)/%_functional.v: $(HANDOFF_DIR)/verilog/%.v scripts/handoff/funct
 $(HANDOFF_WORK)/equiv_sca_tile.ok: $(HANDOFF_WORK)/sca_tile_functional.v $(TILE_RTL)
 	@date +%s > $@.start
 	$(call EQUIV,$(HANDOFF_EQUIV_DIR)/equiv_sca_tile,sca_tile,$(TILE_RTL),$(TILE_PARAMS),$<,$(TILE_STAGES),$(LIB_SLOW),scan_out,scan_en=0)
-	@echo "equivalence sca_tile: $$(grep -o 'Verdict: [A-Z-]*' $(HANDOFF_WORK)/equiv_sca_tile/eqcheck.log) in $$(( $$(date +%s) - $$(cat $@.start) )) s" > $@
+	@echo "equivalence sca_tile: $$(grep -o 'Verdict: [A-Z-]*' $(HANDOFF_WORK)/equiv_sca_tile/$(EQUIV_LOG)) in $$(( $$(date +%s) - $$(cat $@.start) )) s" > $@
 
 # The tile is a box of the reference too; the host clock is the second clock.
 $(HANDOFF_WORK)/equiv_sca_chip.ok: $(HANDOFF_WORK)/sca_chip_functional.v $(CHIP_SYNTH_RTL)
 	@date +%s > $@.start
 	$(call EQUIV,$(HANDOFF_EQUIV_DIR)/equiv_sca_chip,sca_chip,$(CHIP_SYNTH_RTL),,$<,$(CHIP_STAGES),$(LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIB_SLOW),,scan_en=0,sca_tile,clk host_in_clk)
-	@echo "equivalence sca_chip: $$(grep -o 'Verdict: [A-Z-]*' $(HANDOFF_WORK)/equiv_sca_chip/eqcheck.log) in $$(( $$(date +%s) - $$(cat $@.start) )) s" > $@
+	@echo "equivalence sca_chip: $$(grep -o 'Verdict: [A-Z-]*' $(HANDOFF_WORK)/equiv_sca_chip/$(EQUIV_LOG)) in $$(( $$(date +%s) - $$(cat $@.start) )) s" > $@
 
 # Each read-back must fail on a bad input: a pin of the chip's abstract moved
 # off its bond pad, a line taken out of the tile's constraints, a port name
 # that matches nothing, a net taken out of the chip's parasitics, a pin taken
-# out of the chip's model, a gate changed in the tile's netlist and a layout
-# that sign-off did not read.
+# out of the chip's model, a gate changed in the tile's netlist, a layout
+# that sign-off did not read and a spare moved in the chip's list.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_MAKEFILES ?= $(firstword $(MAKEFILE_LIST))
 handoff_expect_fail = if ( $(1) ) > $(HANDOFF_BAD)/$(2).out 2>&1; then echo "handoff-bad: $(2) passed"; exit 1; fi; \
@@ -313,6 +328,8 @@ handoff-bad: $(HANDOFF_FILES) $(HANDOFF_WORK)/sca_tile_functional.v $(HANDOFF_WO
 	  > $(HANDOFF_BAD)/sca_tile_functional.v
 	@$(call handoff_expect_fail,$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  HANDOFF_WORK=$(HANDOFF_WORK) $(HANDOFF_BAD)/equiv_sca_tile.run,equivalence,'Verdict: NOT-EQUIVALENT')
+	@awk -F, -v OFS=, 'NR == 2 { $$4 += 1 } { print }' $(HANDOFF_DIR)/spares/sca_chip.csv > $(HANDOFF_BAD)/spares_sca_chip.csv
+	@$(call handoff_expect_fail,$(call handoff_spare_check,sca_chip,$(HANDOFF_BAD)/spares_sca_chip.csv),spares,'listed at')
 	@echo "handoff-bad: every read-back failed on its bad input"
 
 $(HANDOFF_BAD)/equiv_sca_tile.run:

@@ -21,6 +21,10 @@ write_def $final.def
 write_verilog $final.v
 write_verilog -include_pwr_gnd ${final}_power.v
 
+# spare list
+source [file join [file dirname [info script]] .. spares.tcl]
+spare_list [file dirname $final]/spares.csv
+
 # parasitics, with the constraints of every mode
 load_modes
 read_extracted $final

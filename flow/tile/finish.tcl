@@ -17,6 +17,10 @@ write_def $final.def
 write_verilog $final.v
 write_verilog -include_pwr_gnd ${final}_power.v
 
+# spare list
+source [file join [file dirname [info script]] .. spares.tcl]
+spare_list [file dirname $final]/spares.csv
+
 # extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $final.spef

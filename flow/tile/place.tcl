@@ -22,6 +22,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 set flops [scan_chain_order [scan_flops [dict values $scan_twins]] $scan_band_height]
 scan_stitch $flops scan_in scan_out
 puts "scan: one chain of [llength $flops] flops"
+source [file join [file dirname [info script]] spares.tcl]
 
 # repair and legalize
 buffer_ports
@@ -70,6 +71,9 @@ check_setup -verbose > $reports/place_constraints.txt
 set open [open $reports/place_constraints.txt]
 set constraints [string trim [read $open]]
 close $open
+# The spare flops' clock pins are tied low on purpose (Tile floorplan, Spare
+# cells): their warning is left out when it lists those pins and no other.
+set constraints [spare_unclocked_only $constraints]
 if {$constraints ne ""} {
   puts $constraints
   error "place: the constraints leave gaps"

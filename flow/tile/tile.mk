@@ -13,6 +13,7 @@ TILE_CTS := $(TILE_DIR)/4_cts
 TILE_ROUTE := $(TILE_DIR)/5_route
 TILE_ECO := $(TILE_DIR)/6_eco
 TILE_FINAL := $(TILE_DIR)/final/sca_tile
+TILE_SPARES := $(TILE_DIR)/final/spares.csv
 TILE_LEF := $(TILE_DIR)/views/sca_tile.lef
 TILE_REPORTS := $(TILE_DIR)/reports
 TILE_LOGS := $(TILE_DIR)/logs
@@ -53,10 +54,10 @@ tile-pdn: tile-floorplan
 tile-place: tile-pdn
 	@$(STAGE) tile-place $(TILE_LOGS)/3_place.log \
 	  "$(TILE_PLACE).odb $(TILE_PLACE).def $(TILE_PLACE).v $(TILE_PLACE)_functional.v" \
-	  "$(TILE_PDN).odb $(TILE_SDC) flow/tile/place.tcl $(TILE_COMMON) $(RC_TCL)" \
+	  "$(TILE_PDN).odb $(TILE_SDC) flow/tile/place.tcl flow/tile/spares.tcl flow/spares.tcl $(TILE_COMMON) $(RC_TCL)" \
 	  env TILE_IN=$(TILE_PDN) TILE_OUT=$(TILE_PLACE) TILE_SDC=$(TILE_SDC) TILE_REPORTS=$(TILE_REPORTS) \
 	  $(PNR) flow/tile/place.tcl
-	@grep -E '^(scan:|worst slack|tns)' $(TILE_LOGS)/3_place.log
+	@grep -E '^(scan:|spares:|worst slack|tns)' $(TILE_LOGS)/3_place.log
 
 tile-cts: tile-place
 	@$(STAGE) tile-cts $(TILE_LOGS)/4_cts.log "$(TILE_CTS).odb $(TILE_CTS).def" \
@@ -67,7 +68,7 @@ tile-cts: tile-place
 
 tile-route: tile-cts
 	@$(STAGE) tile-route $(TILE_LOGS)/5_route.log "$(TILE_ROUTE).odb $(TILE_ROUTE).def" \
-	  "$(TILE_CTS).odb $(TILE_SDC) flow/tile/route.tcl $(TILE_COMMON) $(LIB_FAST) $(RC_TCL)" \
+	  "$(TILE_CTS).odb $(TILE_SDC) flow/tile/route.tcl flow/spacing.tcl $(TILE_COMMON) $(LIB_FAST) $(RC_TCL)" \
 	  env TILE_IN=$(TILE_CTS) TILE_OUT=$(TILE_ROUTE) TILE_SDC=$(TILE_SDC) TILE_REPORTS=$(TILE_REPORTS) \
 	  $(PNR) flow/tile/route.tcl
 	@grep -E '^(route:|worst slack|tns)' $(TILE_LOGS)/5_route.log
@@ -85,15 +86,15 @@ tile-eco: tile-route
 tile-finish: tile-eco
 	@mkdir -p $(dir $(TILE_FINAL))
 	@$(STAGE) tile-finish $(TILE_LOGS)/6_finish.log \
-	  "$(TILE_FINAL).odb $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef" \
-	  "$(TILE_ECO).odb $(TILE_SDC) flow/tile/finish.tcl $(TILE_COMMON) $(LIB_FAST) $(RCX_RULES)" \
+	  "$(TILE_FINAL).odb $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef $(TILE_SPARES)" \
+	  "$(TILE_ECO).odb $(TILE_SDC) flow/tile/finish.tcl flow/spares.tcl $(TILE_COMMON) $(LIB_FAST) $(RCX_RULES)" \
 	  env TILE_IN=$(TILE_ECO) TILE_FINAL=$(TILE_FINAL) TILE_SDC=$(TILE_SDC) TILE_REPORTS=$(TILE_REPORTS) \
 	  $(PNR) flow/tile/finish.tcl
 	@$(STAGE) tile-gds $(TILE_LOGS)/6_gds.log "$(TILE_FINAL).gds" \
 	  "$(TILE_FINAL).def flow/tile/gds.py $(TECH_LEF) $(CELL_LEF) $(LAYER_MAP) $(CELL_GDS)" \
 	  $(KLAYOUT) -r flow/tile/gds.py -rd design=$(TILE_FINAL).def -rd lefs="$(TECH_LEF) $(CELL_LEF)" \
 	  -rd layers=$(LAYER_MAP) -rd cells="$(CELL_GDS)" -rd out=$(TILE_FINAL).gds
-	@grep '^finish:' $(TILE_LOGS)/6_finish.log
+	@grep '^finish:\|^spares:' $(TILE_LOGS)/6_finish.log
 
 tile-abstract: tile-$(TILE_ABSTRACT_STAGE)
 	@mkdir -p $(dir $(TILE_LEF))
