@@ -45,10 +45,111 @@ foreach netlist $netlists {
   read_verilog $netlist
 }
 
-proc read_parasitics {} {
-  read_spef $::top_spef
-  dict for {instance spef} $::blocks {
-    read_spef -path $instance $spef
+# FLAT_COUPLING=bound reads every file twice as a bound on crosstalk: late
+# paths with each coupling capacitance grounded twice, early paths with none.
+# On-chip variation is what sends the two readings to the two sides, and it
+# is set before the files are read.
+set coupling [expr {[info exists ::env(FLAT_COUPLING)] ? $::env(FLAT_COUPLING) : ""}]
+if {$coupling ni {"" bound}} {
+  puts "flat: FLAT_COUPLING must be bound or empty, not $coupling"
+  exit 1
+}
+set readings {{}}
+if {$coupling eq "bound"} {
+  set readings {{-max -coupling_reduction_factor 2} {-min -coupling_reduction_factor 0}}
+}
+
+proc read_parasitics {{readings ""}} {
+  if {$readings eq ""} {
+    set readings $::readings
+  }
+  if {$::coupling eq "bound"} {
+    set_operating_conditions -analysis_type on_chip_variation
+  }
+  foreach options $readings {
+    read_spef {*}$options $::top_spef
+    dict for {instance spef} $::blocks {
+      read_spef {*}$options -path $instance $spef
+    }
+  }
+}
+
+# coupling in the bound's parasitics
+# A coupling capacitance is listed under both of its nets, so the share is
+# that of the nets' own wire capacitance. Couplings under the extraction's
+# threshold of 0.1 fF are counted apart. A file without coupling would give
+# nominal timing under the bound's name, so it stops the run.
+set small_coupling 0.1
+proc coupling_census {spef} {
+  set units {PF 1e3 FF 1.0}
+  set design ""
+  set scale ""
+  set section ""
+  set total 0.0
+  set coupled 0.0
+  set count 0
+  set small_count 0
+  set small 0.0
+  set zero 0
+  set in [open $spef]
+  while {[gets $in line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set section [lindex [split $line] 0]
+      if {$section eq "*DESIGN"} {
+        regexp {^\*DESIGN\s+"?([^"\s]+)} $line -> design
+      } elseif {$section eq "*C_UNIT"} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> factor unit] && [dict exists $units [string toupper $unit]]} {
+          set scale [expr {$factor * [dict get $units [string toupper $unit]]}]
+        }
+      }
+      continue
+    }
+    if {$section ne "*CAP" || ![regexp {^\s*\S+\s+\S+\s+(\S+)(?:\s+(\S+))?\s*$} $line -> third fourth]} continue
+    if {$scale eq ""} {
+      close $in
+      puts "flat: $spef has capacitances before its *C_UNIT"
+      exit 1
+    }
+    if {$fourth eq ""} {
+      set total [expr {$total + $third * $scale}]
+      continue
+    }
+    set value [expr {$fourth * $scale}]
+    set total [expr {$total + $value}]
+    set coupled [expr {$coupled + $value}]
+    incr count
+    if {$value < $::small_coupling} {
+      incr small_count
+      set small [expr {$small + $value}]
+      if {$value == 0} {
+        incr zero
+      }
+    }
+  }
+  close $in
+
+  if {$design eq "" || $scale eq ""} {
+    puts "flat: $spef has no *DESIGN or no *C_UNIT in pF or fF"
+    exit 1
+  }
+  set share [expr {$total > 0 ? $coupled / $total : 0.0}]
+  set small_share [expr {$coupled > 0 ? $small / $coupled : 0.0}]
+  set name ${design}_$::corner
+  puts [format "flat: %s has %d couplings, %.1f of %.1f fF (%.4f), %d under %.1f fF with %.4f of the coupling, %d of them zero" \
+    $spef $count $coupled $total $share $small_count $::small_coupling $small_share $zero]
+  puts [format "FIGURE xtalk_couplings_%s %d" $name $count]
+  puts [format "FIGURE xtalk_coupling_share_%s %.4f" $name $share]
+  puts [format "FIGURE xtalk_couplings_small_%s %d" $name $small_count]
+  puts [format "FIGURE xtalk_coupling_small_share_%s %.4f" $name $small_share]
+  if {$coupled <= 0} {
+    puts "flat: FAIL, $spef holds no coupling capacitance, so the bound would time it as nominal"
+    exit 1
+  }
+}
+
+if {$coupling eq "bound"} {
+  foreach spef [lsort -unique [concat $top_spef [dict values $blocks]]] {
+    coupling_census $spef
   }
 }
 
