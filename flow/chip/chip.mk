@@ -9,6 +9,8 @@ CHIP_REPORTS := $(CHIP_DIR)/reports
 CHIP_LOGS := $(CHIP_DIR)/logs
 CHIP_COMMON := flow/chip/settings.tcl $(CHIP_PNR_HOOKS) $(TECH_LEF) $(CELL_LEF)
 CHIP_PICTURE := $(CHIP_DIR)/sca_chip.png
+CHIP_SPARES_PICTURE := $(CHIP_DIR)/sca_chip_spares.png
+CHIP_SPARES := $(CHIP_DIR)/final/spares.csv
 IO_LIB_SLOW := $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 OPENROAD := openroad -no_init -no_splash -exit
 CHIP_TILE_LEF := $(CHIP_DIR)/tile/sca_tile.lef
@@ -71,9 +73,9 @@ chip-pdn: chip-regions
 chip-place: chip-pdn tile-views
 	@$(STAGE) chip-place $(CHIP_LOGS)/place.log \
 	  "$(CHIP_DIR)/place/sca_chip.odb $(CHIP_DIR)/place/sca_chip.def $(CHIP_DIR)/place/sca_chip.v" \
-	  "$(CHIP_DIR)/pdn/sca_chip.odb $(TILE_DIR)/views/sca_tile_slow.lib $(CHIP_SDC) flow/chip/place.tcl flow/chip/scan.tcl flow/chip/fences.tcl flow/chip/modes.tcl constraints/sca_chip_shift.sdc constraints/sca_chip_capture.sdc $(CHIP_COMMON)" \
+	  "$(CHIP_DIR)/pdn/sca_chip.odb $(TILE_DIR)/views/sca_tile_slow.lib $(CHIP_SDC) flow/chip/place.tcl flow/chip/spares.tcl flow/spares.tcl flow/chip/capture.tcl flow/chip/scan.tcl flow/chip/fences.tcl flow/chip/modes.tcl constraints/sca_chip_shift.sdc constraints/sca_chip_capture.sdc $(CHIP_COMMON)" \
 	  $(CHIP_ENV) $(PNR) flow/chip/place.tcl
-	@grep -E '^(worst slack|tns|Design area|Total )|GRT-9011' $(CHIP_LOGS)/place.log || true
+	@grep -E '^(spares:|worst slack|tns|Design area|Total )|GRT-9011' $(CHIP_LOGS)/place.log || true
 
 chip-cts: chip-place
 	@$(STAGE) chip-cts $(CHIP_LOGS)/cts.log "$(CHIP_DIR)/cts/sca_chip.odb $(CHIP_DIR)/cts/sca_chip.def" \
@@ -84,7 +86,7 @@ chip-cts: chip-place
 
 chip-route: chip-cts
 	@$(STAGE) chip-route $(CHIP_LOGS)/route.log "$(CHIP_DIR)/route/sca_chip.odb $(CHIP_DIR)/route/sca_chip.def" \
-	  "$(CHIP_DIR)/cts/sca_chip.odb $(CHIP_SDC) flow/chip/route.tcl flow/chip/clocks.tcl flow/chip/scan.tcl flow/chip/fences.tcl \
+	  "$(CHIP_DIR)/cts/sca_chip.odb $(CHIP_SDC) flow/chip/route.tcl flow/spacing.tcl flow/chip/clocks.tcl flow/chip/scan.tcl flow/chip/fences.tcl \
 	  flow/chip/modes.tcl constraints/sca_chip_shift.sdc constraints/sca_chip_capture.sdc $(CHIP_COMMON)" \
 	  $(CHIP_ENV) $(PNR) flow/chip/route.tcl
 	@grep -E '^(route|global|repair|diodes):' $(CHIP_LOGS)/route.log || true
@@ -103,11 +105,12 @@ chip-eco: chip-route
 # final database, DEF, netlists and parasitics
 chip-finish: chip-eco
 	@$(STAGE) chip-finish $(CHIP_LOGS)/finish.log \
-	  "$(CHIP_DIR)/final/sca_chip.odb $(CHIP_DIR)/final/sca_chip.def $(CHIP_DIR)/final/sca_chip.v $(CHIP_DIR)/final/sca_chip.spef" \
-	  "$(CHIP_DIR)/eco/sca_chip.odb $(CHIP_SDC) flow/chip/finish.tcl flow/chip/modes.tcl \
+	  "$(CHIP_DIR)/final/sca_chip.odb $(CHIP_DIR)/final/sca_chip.def $(CHIP_DIR)/final/sca_chip.v $(CHIP_DIR)/final/sca_chip.spef \
+	  $(CHIP_SPARES)" \
+	  "$(CHIP_DIR)/eco/sca_chip.odb $(CHIP_SDC) flow/chip/finish.tcl flow/spares.tcl flow/chip/modes.tcl \
 	  constraints/sca_chip_shift.sdc constraints/sca_chip_capture.sdc $(CHIP_COMMON)" \
 	  $(CHIP_ENV) $(PNR) flow/chip/finish.tcl
-	@grep -E '^finish:' $(CHIP_LOGS)/finish.log || true
+	@grep -E '^(finish|spares):' $(CHIP_LOGS)/finish.log || true
 
 # GDS: the routed DEF with the kit's layouts and the tile's, Activ and
 # GatPoly fill of our own, the kit's seal ring and metal fill, and more
@@ -155,10 +158,13 @@ chip-gds: chip-finish tile-finish
 	@cat $(CHIP_FILL_LAYERS:%=$(CHIP_LOGS)/gds_metal_%.log) | grep '^metal fill:'
 
 # save_image writes nothing in the offscreen GUI, so the picture is drawn
-# without it
+# without it. Without the GUI nothing can be highlighted either, so the
+# spare groups are marked on a second picture, drawn from the spare list.
 chip-picture: chip-finish
 	$(CHIP_ENV) PICTURE_STAGE=final PICTURE_FILE=$(abspath $(CHIP_PICTURE)) $(filter-out -gui,$(PICTURE)) flow/chip/picture.tcl
-	@echo "chip-picture: $(CHIP_PICTURE)"
+	$(KLAYOUT) -r flow/chip/spares_picture.py -rd design=$(CHIP_FINAL).def -rd lefs="$(CHIP_LEFS)" -rd spares=$(CHIP_SPARES) \
+	  -rd width=1600 -rd out=$(CHIP_SPARES_PICTURE)
+	@echo "chip-picture: $(CHIP_PICTURE) $(CHIP_SPARES_PICTURE)"
 
 check-floorplan-chip: chip-place
 	$(CHIP_ENV) CHECK_LEVEL=chip CHECK_DEF=$(CHIP_DIR)/place/sca_chip.def \
@@ -178,6 +184,10 @@ check-floorplan-bad: chip-place
 	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
 	@grep -q '^check orientation  *FAIL' $(CHIP_LOGS)/check_bad.log
 	@grep -q '^check tile-channels  *FAIL' $(CHIP_LOGS)/check_bad.log
+	@if CHECK_LEVEL=tile CHECK_DEF=$(TILE_PLACE).def CHECK_EDIT=tests/cases/spares_floorplan_bad.tcl $(OPENROAD) \
+	  scripts/check_floorplan.tcl > $(CHIP_LOGS)/check_spares_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a live flop on a spare's tie"; exit 1; fi
+	@grep -q '^check spare-flops  *FAIL' $(CHIP_LOGS)/check_spares_bad.log
 	@echo "check-floorplan-bad: failed as it must"
 
 ci-chip: chip-place check-floorplan check-floorplan-bad

@@ -37,40 +37,56 @@ proc on_pad {pin} {
   return [expr {$inst ne "NULL" && [[$inst getMaster] isPad]}]
 }
 
-# Failing checks of the loaded layout in every scene, with their reports.
-# Setup and hold count endpoints, the limits pins, each once however many
-# scenes it fails in, and antennas count nets.
-proc eco_check {stage} {
+# Failing checks of the extracted layout in every scene, with their
+# reports: setup and the limits under the bound, hold under the hold set
+# (modes.tcl). Setup and hold count endpoints, the limits pins, each once
+# however many scenes it fails in, and antennas count nets. The hold set
+# stays loaded.
+proc eco_check {stage base} {
   global modes corners reports
   set figures [dict create setup_wns 1e9 hold_wns 1e9]
   set failing [dict create setup {} hold {} slew {} capacitance {} fanout {}]
-  foreach mode $modes {
-    set_mode $mode
-    foreach corner $corners {
-      set scene [scene_of $mode $corner]
-      set setup [sta::worst_slack -max -scene $scene]
-      set hold [sta::worst_slack -min -scene $scene]
-      puts [format "eco: %s %s %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $stage $mode $corner \
-        $setup [sta::total_negative_slack -max -scene $scene] $hold [sta::total_negative_slack -min -scene $scene]]
-      dict set figures setup_wns [expr {min([dict get $figures setup_wns], $setup)}]
-      dict set figures hold_wns [expr {min([dict get $figures hold_wns], $hold)}]
-      set report $reports/eco_${stage}_$scene.txt
-      report_check_types -scenes $scene -violators -format end -max_delay -min_delay -recovery -removal \
-        -clock_gating_setup -clock_gating_hold -max_slew -max_capacitance -max_fanout -digits 3 > $report
-      set kind ""
-      set handle [open $report]
-      foreach line [split [read $handle] \n] {
-        if {[regexp {^(max|min)_delay/} $line -> side]} {
-          set kind [expr {$side eq "max" ? "setup" : "hold"}]
-        } elseif {[regexp {^max (slew|capacitance|fanout)$} $line -> name]} {
-          set kind $name
-        } elseif {$kind ne "" && [regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
-          if {$kind in {setup hold} || ![on_pad $name]} {
-            dict set failing $kind $name 1
+  set lines {}
+  foreach {set side checks} {
+    bound max {-max_delay -recovery -clock_gating_setup -max_slew -max_capacitance -max_fanout}
+    hold min {-min_delay -removal -clock_gating_hold}
+  } {
+    if {$set eq "hold"} {
+      set set $::eco_hold_set
+    }
+    read_coupling $base $set
+    foreach mode $modes {
+      set_mode $mode
+      foreach corner $corners {
+        set scene [scene_of $mode $corner]
+        set worst [sta::worst_slack -$side -scene $scene]
+        dict set lines $scene $side [format "%s wns %.3f tns %.3f" [expr {$side eq "max" ? "setup" : "hold"}] \
+          $worst [sta::total_negative_slack -$side -scene $scene]]
+        set key [expr {$side eq "max" ? "setup_wns" : "hold_wns"}]
+        dict set figures $key [expr {min([dict get $figures $key], $worst)}]
+        set report $reports/eco_${stage}_${scene}_$set.txt
+        report_check_types -scenes $scene -violators -format end {*}$checks -digits 3 > $report
+        set kind ""
+        set handle [open $report]
+        foreach line [split [read $handle] \n] {
+          if {[regexp {^(max|min)_delay/} $line -> which]} {
+            set kind [expr {$which eq "max" ? "setup" : "hold"}]
+          } elseif {[regexp {^max (slew|capacitance|fanout)$} $line -> name]} {
+            set kind $name
+          } elseif {$kind ne "" && [regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+            if {$kind in {setup hold} || ![on_pad $name]} {
+              dict set failing $kind $name 1
+            }
           }
         }
+        close $handle
       }
-      close $handle
+    }
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      set scene [scene_of $mode $corner]
+      puts "eco: $stage $mode $corner [dict get $lines $scene max] (bound), [dict get $lines $scene min] (hold set)"
     }
   }
   set_mode [lindex $modes 0]
@@ -111,7 +127,7 @@ proc count_markers {report} {
 # the DEF goes out ahead of extraction, which drops the router's patches
 write_def $out.def
 read_extracted $out
-set before [eco_check before]
+set before [eco_check before $out]
 if {[failures $before] == 0} {
   file copy -force $eco_in.odb $out.odb
   puts "eco: nothing to repair, [summary $before], in [expr {[clock seconds] - $started}] s"
@@ -119,143 +135,163 @@ if {[failures $before] == 0} {
 }
 puts "eco: to repair, [summary $before]"
 
-# cells and connections ahead of the repair
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-proc pins_of {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-  }]]
-}
-set connections {}
-foreach net [$block getNets] {
-  dict set connections [$net getName] [pins_of $net]
-}
+set first $before
+for {set round 1} {1} {incr round} {
+  # cells and connections ahead of the repair
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  proc pins_of {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  set connections {}
+  foreach net [$block getNets] {
+    dict set connections [$net getName] [pins_of $net]
+  }
 
-# Repair as on the extracted layout of the route stage, of the kinds that
-# fail alone, so that a clean part of the layout keeps its cells. Hold
-# follows any setup repair, which may shorten paths, and the limits follow
-# hold repair, whose cells may stand far from their loads.
-remove_fillers
-global_route -start_incremental
-dict with before {
-  if {$slew + $capacitance + $fanout > 0} {
-    repair_design_free -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
-  }
-  if {$setup > 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-  }
-  if {$setup + $hold > 0} {
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-    repair_design_free -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
-  }
-}
-adopt_into_fences
-
-# Cells that the repair left as they were are locked while the new, resized
-# and moved ones are legalised, so that no wire needs to follow them.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-      && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# nets whose pins changed, moved or were resized lose their wires
-proc changed {inst} {
-  set name [$inst getName]
-  return [expr {![dict exists $::cells $name]
-    || [dict get $::cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]}]
-  foreach iterm [$net getITerms] {
-    if {[changed [$iterm getInst]]} {
-      set touched 1
-    }
-  }
-  if {$touched} {
-    incr rerouted
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental
-
-# route
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-
-# Long wires on the top metals that no bridge cures get diodes from the
-# repair, which places them itself; the fill makes room and comes back.
-if {[check_antennas -report_file $reports/eco_antennas.txt] > 0} {
-  unset_dont_use $antenna_diode
+  # Repair as on the extracted layout, of the kinds that fail alone, so that
+  # a clean part of the layout keeps its cells: setup and the limits under
+  # the bound, then hold. Hold repair keeps the setup margin under the bound
+  # when hold is judged under it too. Under the hold set it waits for a
+  # round without setup repair, since the parasitics are read again only
+  # after the next extraction. The limits follow hold repair, whose cells
+  # may stand far from their loads.
   remove_fillers
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin -diode_only
+  global_route -start_incremental
+  set repaired {}
+  dict with before {
+    if {$setup + $slew + $capacitance + $fanout > 0} {
+      read_coupling $out bound
+      if {$slew + $capacitance + $fanout > 0} {
+        repair_design_free -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+      }
+      if {$setup > 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+      }
+      lappend repaired setup limits
+    }
+    if {$hold > 0 && ($eco_hold_set eq "bound" || ![llength $repaired])} {
+      read_coupling $out $eco_hold_set
+      repair_timing -hold -hold_margin $eco_hold_margin \
+        -setup_margin [expr {$eco_hold_set eq "bound" ? $eco_setup_margin : $eco_hold_setup_margin}]
+      repair_design_free -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+      lappend repaired hold
+    }
+  }
+  puts "eco: round $round repairs [join $repaired {, }]"
+  adopt_into_fences
+
+  # Cells that the repair left as they were are locked while the new, resized
+  # and moved ones are legalised, so that no wire needs to follow them.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # nets whose pins changed, moved or were resized lose their wires
+  proc changed {inst} {
+    set name [$inst getName]
+    return [expr {![dict exists $::cells $name]
+      || [dict get $::cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]}]
+    foreach iterm [$net getITerms] {
+      if {[changed [$iterm getInst]]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      incr rerouted
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+
+  # route
   filler_placement $fill_cells
   global_connect
+  check_placement -verbose
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-}
-set markers [count_markers $reports/eco_drc.rpt]
 
-# cells changed, fill aside
-set added 0
-set resized 0
-set moved 0
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[string match sg13g2_fill_* $master]} {
-    continue
+  # Long wires on the top metals that no bridge cures get diodes from the
+  # repair, which places them itself; the fill makes room and comes back.
+  if {[check_antennas -report_file $reports/eco_antennas.txt] > 0} {
+    unset_dont_use $antenna_diode
+    remove_fillers
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin -diode_only
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   }
-  if {![dict exists $cells $name]} {
-    incr added
-    continue
-  }
-  dict set kept $name 1
-  lassign [dict get $cells $name] old_master x y
-  if {$old_master ne $master} {
-    incr resized
-  }
-  if {[list $x $y] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-set removed 0
-dict for {name cell} $cells {
-  if {![dict exists $kept $name] && ![string match sg13g2_fill_* [lindex $cell 0]]} {
-    incr removed
-  }
-}
+  set markers [count_markers $reports/eco_drc.rpt]
 
-write_db $out.odb
-write_def $out.def
-read_extracted $out
-set after [eco_check after]
-set result "before: [summary $before]; after: [summary $after], $markers route markers;\
- cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted $rerouted;\
- in [expr {[clock seconds] - $started}] s"
-if {[failures $after] > 0 || $markers > 0} {
-  file delete $out.odb $out.def
-  puts "eco: failed, $result"
-  exit 1
+  # cells changed, fill aside
+  set added 0
+  set resized 0
+  set moved 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master]} {
+      continue
+    }
+    if {![dict exists $cells $name]} {
+      incr added
+      continue
+    }
+    dict set kept $name 1
+    lassign [dict get $cells $name] old_master x y
+    if {$old_master ne $master} {
+      incr resized
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  set removed 0
+  dict for {name cell} $cells {
+    if {![dict exists $kept $name] && ![string match sg13g2_fill_* [lindex $cell 0]]} {
+      incr removed
+    }
+  }
+
+  write_db $out.odb
+  write_def $out.def
+  read_extracted $out
+  set after [eco_check after_$round $out]
+  set result "before: [summary $first]; after $round rounds: [summary $after], $markers route markers;\
+   in the last round cells added $added, removed $removed, resized $resized, moved $moved, nets rerouted $rerouted;\
+   in [expr {[clock seconds] - $started}] s"
+  if {[failures $after] == 0 && $markers == 0} {
+    break
+  }
+  if {$round == $eco_rounds} {
+    file delete $out.odb $out.def
+    puts "eco: failed, $result"
+    exit 1
+  }
+  puts "eco: round $round left [summary $after], $markers route markers"
+  set before $after
 }
 puts "eco: repaired, $result"

@@ -25,7 +25,8 @@ proc scene_of {mode corner} {
 # counts the pad's pin shapes as 1.5 pF of it, which sign-off's gives none
 # and which would slow every input by a nanosecond at the slow corner. Those
 # nets are left out.
-proc read_extracted {base} {
+proc read_extracted {base {set bound}} {
+  set_operating_conditions -analysis_type on_chip_variation
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $base.spef
   set source [open $base.spef]
@@ -44,10 +45,33 @@ proc read_extracted {base} {
     set scaled [open ${base}_$corner.spef w]
     puts -nonewline $scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $::capacitance_scale($corner) PF"] $nominal]
     close $scaled
+  }
+  set ::coupling_read {}
+  read_coupling $base $set
+}
+
+# The crosstalk bound of Timing: late paths count each coupling capacitance
+# twice to ground and early ones leave it out. The set "bound" reads every
+# corner so, for setup at the slow corner. The set "hold" keeps the bound at
+# the fast corner, where hold is judged under it, and reads the slow corner
+# nominal, since the bound's hold at the slow corner is no target and its
+# repair would take the setup slack of the same paths.
+proc read_coupling {base set} {
+  if {[info exists ::coupling_read] && $::coupling_read eq [list $base $set]} {
+    return
+  }
+  foreach corner $::corners {
+    if {$set eq "hold" && $corner eq "slow"} {
+      set factors {1.0 1.0}
+    } else {
+      set factors [list $::coupling_late $::coupling_early]
+    }
     foreach mode $::modes {
-      read_spef -corner [scene_of $mode $corner] ${base}_$corner.spef
+      read_spef -corner [scene_of $mode $corner] -max -coupling_reduction_factor [lindex $factors 0] ${base}_$corner.spef
+      read_spef -corner [scene_of $mode $corner] -min -coupling_reduction_factor [lindex $factors 1] ${base}_$corner.spef
     }
   }
+  set ::coupling_read [list $base $set]
 }
 
 proc report_scenes {stage} {

@@ -19,6 +19,7 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] fences.tcl]
+source [file join [file dirname [info script]] capture.tcl]
 
 # The forwarded clock leaves through an output pad into the board load, as its
 # data do. Ideal clocks see neither pad, so until the tree is built
@@ -31,8 +32,10 @@ set_clock_latency [get_property $forward_arc delay_max_rise] [get_clocks host_ou
 
 # global placement, then the scan chains by location
 global_placement -density $place_density -random_seed $place_seed
+place_capture_registers $capture_reach
 stitch_chains
 global_connect
+source [file join [file dirname [info script]] spares.tcl]
 
 # repair and legalisation
 estimate_parasitics -placement

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] fences.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] .. spacing.tcl]
 set_thread_count $route_threads
 
 define_corners {*}$corners
@@ -134,6 +135,9 @@ foreach inst [$block getInsts] {
     lassign [pin_location_um $iterm] x y
     set far 0.0
     foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} {
+        continue
+      }
       lassign [location_um [$load getInst]] load_x load_y
       set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
     }
@@ -259,6 +263,8 @@ read_extracted $build/route/$design
 report_scenes extracted
 remove_fillers
 global_route -start_incremental
+space_coupled_nets $sensitive_rule $sensitive_layers $sensitive_sources $sensitive_pins $build/route/$design.spef \
+  $sensitive_share $sensitive_always $sensitive_floor
 repair_design_free -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
@@ -266,6 +272,58 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 # A hold cell may stand far from its load and drive a long wire over its
 # slew limit, so the limits are repaired once more after the hold repair.
 repair_design_free -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+
+# The host inputs' hold cells are sized at the clock tree step, for the test
+# modes, where the host registers take clk at the core's arrival, and on the
+# extracted layout they leave up to 0.6 ns of hold slack at the fast corner.
+# Their func setup at the slow corner pays about three times that. Cells
+# come off each input's chain, largest first, while its hold slack at the
+# fast corner keeps the trim margin in every mode.
+set trimmed 0
+foreach port [get_ports $host_input_ports] {
+  set hold 1e9
+  set chain {}
+  foreach mode $modes {
+    set_mode $mode
+    set path [lindex [find_timing_paths -from $port -path_delay min -scenes [scene_of $mode fast]] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set hold [expr {min($hold, [get_property $path slack])}]
+    foreach point [get_property $path points] {
+      set inst [$block findInst [file dirname [get_full_name [get_property $point pin]]]]
+      if {$inst ne "NULL" && [string match $hold_cell_pattern [[$inst getMaster] getName]]} {
+        dict set chain [$inst getName] $inst
+      }
+    }
+  }
+  set_mode [lindex $modes 0]
+  set cells {}
+  dict for {name inst} $chain {
+    set arcs [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/X]]
+    lappend cells [list $inst [expr {max([get_property $arcs delay_min_rise], [get_property $arcs delay_min_fall])}]]
+  }
+  foreach entry [lsort -real -decreasing -index 1 $cells] {
+    lassign $entry inst delay
+    if {$hold - $delay < $host_trim_margin} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set hold [expr {$hold - $delay}]
+    incr trimmed
+  }
+  puts [format "trim: %s hold slack %.3f ns at the fast corner after the trim" [get_full_name $port] $hold]
+}
+puts "trim: $trimmed hold cells taken off the host inputs"
 adopt_into_fences
 detailed_placement
 global_route -end_incremental

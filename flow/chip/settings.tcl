@@ -316,9 +316,36 @@ set hold_setup_margin 0.1
 
 # routing
 set route_threads 8
+# nets routed at twice the spacing, against glitches (Timing, section
+# Crosstalk bound)
+set sensitive_rule sensitive_space
+set sensitive_layers Metal1:TopMetal2
+# Spaced all at once, they crowd the channels between the tiles beyond what
+# global routing can fill, so only those that the first extraction finds
+# coupled over this share of their wire capacitance are spaced.
+set sensitive_share 0.4
+# Under the bound, the long clock branches below the trunk moved the skew
+# between a bank's registers and its SRAMs by up to 0.8 ns at the slow
+# corner, against hold at the SRAMs' inputs and setup alike, so every clock
+# net over this capacitance is spaced, whatever its coupling share (run
+# record Crosstalk bound 1). All clock nets spaced crowded the 160 MHz
+# layout's detailed routing.
+set sensitive_always {clock}
+set sensitive_floor 0.05
+set sensitive_sources {u_pad_ring.u_test_mode.u_cell/p2c}
+set sensitive_pins {
+  reset {*/RESET_B sca_tile/rst_n}
+  scan_enable {*/SCE sca_tile/scan_en}
+  sram_control {RM_IHPSG13_1P_*/A_ADDR* RM_IHPSG13_1P_*/A_MEN RM_IHPSG13_1P_*/A_WEN RM_IHPSG13_1P_*/A_REN}
+  synchronizer {*_sync.stage1*:D}
+}
 set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0}
 set route_setup_margin 0.2
 set sram_output_reach 150.0
+# A read line runs beside its neighbours along the channel, and its
+# coupling grows with its length, so each capture register stands within
+# this distance of its read pin.
+set capture_reach 40.0
 set sram_output_buffer sg13g2_buf_4
 # the SRAMs' inputs allow 0.6 ns of slew, which the extracted wires exceed
 # where the estimate met it narrowly
@@ -334,6 +361,33 @@ set diode_reach 100.0
 set eco_setup_margin 0.05
 set eco_hold_margin 0.1
 set eco_limit_margin 20
+# coupling capacitance to ground on late and early paths, the crosstalk bound
+set coupling_late 2.0
+set coupling_early 0.0
+# At 160 MHz, three attempts at repair under the bound left the chip short
+# of setup by 0.85 ns or more (run record Crosstalk bound 1), so that grade
+# repairs on nominal parasitics, as release 1.1 did, and its miss of the
+# bound stands in the pending list.
+if {[setting CORE_PERIOD 7.142] < 7.0} {
+  set coupling_late 1.0
+  set coupling_early 1.0
+}
+# Hold is repaired under the bound at both corners (bound), or with the
+# slow corner nominal (hold, modes.tcl). The hold set left the 160 MHz chip
+# 1.9 ns short of setup under the bound after one round of hold repair, since
+# its repair saw setup at the slow corner on nominal parasitics and kept
+# only this margin in hand (run record Crosstalk bound 1).
+set eco_hold_set bound
+set eco_hold_setup_margin 0.3
+# rounds of repair and routing that the ECO stage may take, each of setup
+# or of hold
+set eco_rounds 6
+# the host inputs' hold cells are trimmed to this hold slack at the fast
+# corner, twice the repair's margin, since the joined nets are timed on
+# stale parasitics until the next extraction
+set host_input_ports {host_in_data[*] host_in_valid host_in_credit}
+set hold_cell_pattern sg13g2_dlygate*
+set host_trim_margin 0.2
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # GDS fill, from the die's edge past the seal ring and its corners, and

@@ -37,13 +37,17 @@ proc scene_of {mode corner} {
   return [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 }
 
-# extraction as at the finish stage, for every scene
+# Extraction as at the finish stage, for every scene. Late paths count each
+# coupling capacitance twice to ground and early ones leave it out, the
+# crosstalk bound of Timing.
 proc extract {base} {
+  set_operating_conditions -analysis_type on_chip_variation
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $base.spef
   foreach mode $::modes {
     foreach corner $::corners {
-      read_spef -corner [scene_of $mode $corner] $base.spef
+      read_spef -corner [scene_of $mode $corner] -max -coupling_reduction_factor $::coupling_late $base.spef
+      read_spef -corner [scene_of $mode $corner] -min -coupling_reduction_factor $::coupling_early $base.spef
     }
   }
 }
@@ -127,140 +131,148 @@ if {[failures $before] == 0} {
 }
 puts "eco: to repair, [summary $before]"
 
-# cells and connections ahead of the repair
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-proc pins_of {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-  }]]
-}
-set connections {}
-foreach net [$block getNets] {
-  dict set connections [$net getName] [pins_of $net]
-}
-set fill [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_fill_*]]
+set first $before
+for {set round 1} {1} {incr round} {
+  # cells and connections ahead of the repair
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  proc pins_of {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  set connections {}
+  foreach net [$block getNets] {
+    dict set connections [$net getName] [pins_of $net]
+  }
+  set fill [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_fill_*]]
 
-# Only the kinds that fail are repaired, so that a clean part of the layout
-# keeps its cells. Hold follows any setup repair, which may shorten paths.
-remove_fillers
-global_route -start_incremental
-dict with before {
-  if {$slew + $capacitance + $fanout > 0} {
-    repair_design
-  }
-  if {$setup > 0} {
-    repair_timing -setup -setup_margin $setup_margin
-  }
-  if {$setup + $hold > 0} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-}
-
-# Cells that the repair left as they were are locked while the new, resized
-# and moved ones are legalised, so that no wire needs to follow them.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-      && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# nets whose pins changed, moved or were resized lose their wires
-proc changed {inst} {
-  set name [$inst getName]
-  return [expr {![dict exists $::cells $name]
-    || [dict get $::cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]}]
-  foreach iterm [$net getITerms] {
-    if {[changed [$iterm getInst]]} {
-      set touched 1
-    }
-  }
-  if {$touched} {
-    incr rerouted
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental
-
-# route
-if {$fill > 0} {
-  filler_placement $fill_cells
-}
-global_connect
-check_placement
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-if {[check_antennas] > 0} {
+  # Only the kinds that fail are repaired, so that a clean part of the layout
+  # keeps its cells. Hold follows any setup repair, which may shorten paths.
   remove_fillers
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  global_route -start_incremental
+  dict with before {
+    if {$slew + $capacitance + $fanout > 0} {
+      repair_design
+    }
+    if {$setup > 0} {
+      repair_timing -setup -setup_margin $setup_margin
+    }
+    if {$setup + $hold > 0} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+  }
+
+  # Cells that the repair left as they were are locked while the new, resized
+  # and moved ones are legalised, so that no wire needs to follow them.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # nets whose pins changed, moved or were resized lose their wires
+  proc changed {inst} {
+    set name [$inst getName]
+    return [expr {![dict exists $::cells $name]
+      || [dict get $::cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]}]
+    foreach iterm [$net getITerms] {
+      if {[changed [$iterm getInst]]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      incr rerouted
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+
+  # route
   if {$fill > 0} {
     filler_placement $fill_cells
   }
   global_connect
+  check_placement
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-}
-set markers [count_markers $reports/eco_drc.rpt]
+  if {[check_antennas] > 0} {
+    remove_fillers
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    if {$fill > 0} {
+      filler_placement $fill_cells
+    }
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  }
+  set markers [count_markers $reports/eco_drc.rpt]
 
-# cells changed, fill aside
-set added 0
-set resized 0
-set moved 0
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[string match sg13g2_fill_* $master]} {
-    continue
+  # cells changed, fill aside
+  set added 0
+  set resized 0
+  set moved 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master]} {
+      continue
+    }
+    if {![dict exists $cells $name]} {
+      incr added
+      continue
+    }
+    dict set kept $name 1
+    lassign [dict get $cells $name] old_master x y
+    if {$old_master ne $master} {
+      incr resized
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+      incr moved
+    }
   }
-  if {![dict exists $cells $name]} {
-    incr added
-    continue
+  set removed 0
+  dict for {name cell} $cells {
+    if {![dict exists $kept $name] && ![string match sg13g2_fill_* [lindex $cell 0]]} {
+      incr removed
+    }
   }
-  dict set kept $name 1
-  lassign [dict get $cells $name] old_master x y
-  if {$old_master ne $master} {
-    incr resized
-  }
-  if {[list $x $y] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-set removed 0
-dict for {name cell} $cells {
-  if {![dict exists $kept $name] && ![string match sg13g2_fill_* [lindex $cell 0]]} {
-    incr removed
-  }
-}
 
-write_db $out.odb
-write_def $out.def
-extract $out
-set after [eco_check after]
-set result "before: [summary $before]; after: [summary $after], $markers route markers;\
- cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted $rerouted;\
- in [expr {[clock seconds] - $started}] s"
-if {[failures $after] > 0 || $markers > 0} {
-  file delete $out.odb $out.def
-  puts "eco: failed, $result"
-  exit 1
+  write_db $out.odb
+  write_def $out.def
+  extract $out
+  set after [eco_check after_$round]
+  set result "before: [summary $first]; after $round rounds: [summary $after], $markers route markers;\
+   in the last round cells added $added, removed $removed, resized $resized, moved $moved, nets rerouted $rerouted;\
+   in [expr {[clock seconds] - $started}] s"
+  if {[failures $after] == 0 && $markers == 0} {
+    break
+  }
+  if {$round == $eco_rounds} {
+    file delete $out.odb $out.def
+    puts "eco: failed, $result"
+    exit 1
+  }
+  puts "eco: round $round left [summary $after], $markers route markers"
+  set before $after
 }
 puts "eco: repaired, $result"

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. spacing.tcl]
 
 define_corners {*}$corners
 read_lef $::env(TECH_LEF)
@@ -30,6 +31,8 @@ proc count_markers {report} {
   close $open
   return $count
 }
+
+space_sensitive_nets $sensitive_rule $sensitive_layers {} $sensitive_pins
 
 # global route
 foreach {layer adjustment} $route_adjustments {

@@ -66,3 +66,19 @@ set route_adjustments {Metal1 0.15 Metal2 0.15 Metal3 0.15 Metal4 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# coupling capacitance to ground on late and early paths, the crosstalk bound
+set coupling_late 2.0
+set coupling_early 0.0
+# rounds of repair and routing that the ECO stage may take
+set eco_rounds 3
+
+# nets routed at twice the spacing, against glitches (Timing, section
+# Crosstalk bound)
+set sensitive_rule sensitive_space
+set sensitive_layers Metal1:Metal5
+set sensitive_pins {
+  reset {*/RESET_B}
+  scan_enable {*/SCE}
+}
+
