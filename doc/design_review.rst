@@ -16,6 +16,13 @@ against them passed in ``make signoff GRADE=160`` of run record *160 MHz
 sign-off 1* and again, on the layouts of release 1.1, in run record
 *Release 1.1*.
 
+The plan of release 1.2 (*Floorplan* and *Tile floorplan*, sections Spare
+cells, and *Timing*, sections Crosstalk bound and Host inputs and SRAM read
+lines) was reviewed with its first scripts by a reviewer who had no part in
+it. Findings S1 to S15 come from that review. The covering runs are those of
+``make signoff`` at each grade in run record *Release 1.2*, unless a row
+says otherwise.
+
 *Clean sign-off* is the run record of ``make signoff`` from a clean
 checkout of 25cc482, and *Release 1.0* that of the same command with the
 release bars at the release commit, 1746a8b. Every covering run named below
@@ -295,3 +302,78 @@ passed in both, and in both grades of *Release 1.1*.
      - minor
      - The statement is corrected. The broadcast's hold rests on the chip.
      - Hold at the fast corner in the flat timing check of the grade.
+   * - S1
+     - The spare flops would fail the project's own scan-chain check (one chain through 1761 of 1801 scan flops) and count in the tile's start utilization.
+     - major
+     - The floorplan check leaves spare flops out of the chains and the start utilization and judges them on a line of their own: every one with a tied clock, and every tied-clock flop a spare.
+     - ``make check-floorplan`` and its bad case ``make check-floorplan-bad``.
+   * - S2
+     - Nothing checks that the parasitics the bound reads hold any coupling, and couplings under 0.1 fF were said to be grounded by the extraction.
+     - major
+     - The bound stops on a SPEF without coupling capacitors and prints each SPEF's coupling count and share. *Timing* no longer claims a threshold.
+     - ``make crosstalk-coupling-bad`` and the figures of ``make crosstalk-bound-tile`` and ``crosstalk-bound-chip``.
+   * - S3
+     - The timer credits the coupling on the clock path that launch and capture share, although for setup the edges are a cycle apart.
+     - major
+     - Stated in *Timing* as a case the bound leaves out. The check prints the credit under the bound and under nominal parasitics on each mode's worst setup path.
+     - ``xtalk_crpr`` figures of ``make crosstalk-bound-tile`` and ``crosstalk-bound-chip``.
+   * - S4
+     - A change that takes a spare register cannot pass a configuration that freezes the clock tree, many leaf nets are at the fanout limit, and no demonstration uses a register.
+     - major
+     - *Floorplan* states the register's joining and its frozen exception. Both demonstrations use gates only, and a change with a register stays undemonstrated.
+     - Open. ``make eco-demo-metal-tile`` and ``eco-demo-metal-chip`` cover gates only.
+   * - S5
+     - The host receive registers stand about 2 mm from the upper data pads, and that bus was not on the list of nets the bound was expected to bite.
+     - moderate
+     - The bound reports the setup of every host input path under the bound in func at the slow corner.
+     - ``host_inputs_func_slow.rpt`` of ``make crosstalk-bound-chip``.
+   * - S6
+     - The stated reach fails at the tiles' reset synchronizer in trunk_end and for a change that needs more than one cell of a kind.
+     - minor
+     - *Floorplan* states both limits.
+     - None: a statement of the plan.
+   * - S7
+     - A net counts as spaced once it has the rule, whatever its coupling afterwards, and nets made by the ECO stage get no rule.
+     - moderate
+     - The glitch check judges the rule on every flagged sensitive net of the final layout in sign-off's extraction, so an ECO net without the rule fails it.
+     - ``crosstalk-glitch-tile`` and ``crosstalk-glitch-chip`` within the bound targets, and ``make crosstalk-glitch-bad``.
+   * - S8
+     - The host-input trim acts on one path a port and the ECO stage may put cells back unreported.
+     - minor
+     - The route stage reports each port's hold slack after the trim. The final margin is the bound's and sign-off's host input slack.
+     - ``trim:`` lines of the chip's route log and ``host_inputs_func_slow.rpt``.
+   * - S9
+     - No read line needing a buffer is not enforced, and the bound hits hold at the SRAM inputs.
+     - moderate
+     - The route stage counts the buffered read pins (none in either grade). The ECO stage repairs hold at the SRAM inputs under the bound at 140 MHz.
+     - ``route: 0 SRAM read pins buffered`` in the chip's route log, and the bound's hold at the fast corner.
+   * - S10
+     - The frozen base layers are judged on the DEF, not on the GDS made again after the change.
+     - moderate
+     - Each demonstration compares every layer below Metal1 of the new GDS with the signed-off one, and a moved cell must fail that comparison.
+     - ``make eco-demo-metal-tile``, ``eco-demo-metal-chip`` and ``eco-metal-base-bad``.
+   * - S11
+     - Skew under the bound takes late arrivals only, and hold under the bound is judged at the fast corner only.
+     - minor
+     - The bound reports, unjudged, hold at the slow corner and setup at the fast one. The skew definition is stated in *Timing*.
+     - ``_info`` figures of ``make crosstalk-bound-tile`` and ``crosstalk-bound-chip``.
+   * - S12
+     - The clock wire rules in the plan differed from the code (all tile clock nets spaced, chip clock nets spaced after balancing).
+     - minor
+     - *Timing* states the rules as built.
+     - The chip's route log (``spacing:``) and the clock insertion check.
+   * - S13
+     - The I/O supply estimate takes the mean current of an edge as its peak and does not quote the kit's drive currents.
+     - minor
+     - The kit's I/O documentation gives drive currents and no supply-pad rating. The integration notes say so and hold only the average against the DC limit.
+     - ``make io-supply``.
+   * - S14
+     - What the bound leaves out was unstated: coupling across the tile's edge, a faster same-direction neighbour on hold, and nominal tile views at the top.
+     - minor
+     - Stated in *Timing*, section Crosstalk bound.
+     - None: a statement of the method.
+   * - S15
+     - No step checked that the spares reach the final layout untouched.
+     - moderate
+     - The finish stage fails when a spare is missing or in use or a tie net reaches anything but spares, and the hand-off reads the list back against the final DEF.
+     - ``spares:`` line of each finish log, ``make spares-list-bad`` and ``make handoff``.

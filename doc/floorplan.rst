@@ -455,7 +455,7 @@ Spare cells
 
 Both levels carry spare cells from release 1.2 on, so that a change of
 function that needs a few gates or a register can be made in the metal
-layers alone. Spares come in groups of 16 cells of the kinds below, which
+layers alone. Spares come in groups of 15 cells of the kinds below, which
 cover an inversion, a gate of two or three inputs, an and-or-invert, a
 select, a repeater and a register.
 
@@ -486,15 +486,20 @@ registers are not, since the clock tree step stops on a dont_touch
 register. Nothing after placement connects to a spare, which every stage
 up to the final DEF keeps as it is.
 
-A change that takes a spare register joins its clock pin to the nearest
-leaf net of its domain's tree (behind the same clock gate as the registers
-it works with), its reset to their reset net, and, to keep full scan, its
-scan data to the scan output of a neighbouring register of the same
-chain and its own output to the scan data of that register's successor,
-with the scan enable on the chain's ``scan_en`` net. Sign-off's scan and
-clock checks then see an ordinary register. Until then, the project's
-gating share check leaves out registers whose clock pin is tied, and prints
-how many it left out.
+A change that takes a spare register joins its clock pin to a leaf net of
+its domain's tree that has fewer than eight sinks (the kit's fanout limit),
+or to a spare buffer that becomes a new leaf, its reset to the reset net of
+the registers it works with, and, to keep full scan, its scan data to the
+scan output of a neighbouring register of the same chain and its own
+output to the scan data of that register's successor, with the scan enable
+on the chain's ``scan_en`` net. Its sign-off configuration then lists it
+under the clock tree's frozen exceptions, and the chain is one register
+longer, which the scan shift check must be told. Neither demonstration
+below takes a spare register. Until a change takes one, the floorplan check
+leaves the spare registers out of the chains and counts them on a line of
+their own, which fails unless every one has a tied clock and every register
+with a tied clock is a spare, and the gating share check leaves them out
+and fails on any other register whose clock is tied.
 
 **Places.** Groups go where a change is likely to need a gate: beside the
 logic of each region, so that the wire from a spare to the nets of a change
@@ -504,23 +509,29 @@ its datapath rows alike. No point of the tile's core is more than
 105 + 57 = 162 um from the nearest group. The chip has 21 groups in its
 fences.
 
-=======================  ======  =======================================  ===========================
-Region                   Groups  Place                                    Farthest point (um)
-=======================  ======  =======================================  ===========================
-pin channel, each of 8   2       over each SRAM's half of the channel     196 + 42 = 238
-band_west                3       at 1/6, 1/2 and 5/6 of its height        115 + 137 = 252
-band_east                2       at 1/4 and 3/4 of its height             28 + 206 = 234
-=======================  ======  =======================================  ===========================
+=======================  ======  ==========================================  ==================
+Region                   Groups  Place                                       Farthest point (um)
+=======================  ======  ==========================================  ==================
+pin channel, each of 8   2       at 1/4 and 3/4 of its width, mid-height     196 + 21 = 217
+band_west                3       at 1/6, 1/2 and 5/6 of its height           115 + 137 = 252
+band_east                2       at 1/4 and 3/4 of its height                28 + 206 = 234
+=======================  ======  ==========================================  ==================
 
 A metal-only change may therefore route up to about 250 um from a register
 of the chip's logic, or 160 um inside a tile, to its nearest group, at
-about 0.1 ns a 100 um on Metal2 to Metal4 at the slow corner. The channel
+about 0.1 ns a 100 um on Metal2 to Metal4 at the slow corner. These
+distances hold for the first cell of a kind. A group has one mux, one
+three-input gate of each kind and two registers, so a change that needs
+more of a kind takes them from the next group, up to about 370 um away in
+a tile. The tiles' reset synchronizer in ``trunk_end``, at the die's
+centre, has no group within 1 mm, since a change there would touch the
+reset of all four tiles and is not planned for. The channel
 groups serve the capture registers and the list sequencer of their banks,
 band_west serves host receive, the packet engine and sweep control, and
 band_east serves host transmit.
 
-**Counts.** At 16 cells a group the tile holds 320 spares and the chip's top
-336, against about 16,600 and 14,700 logic cells (every cell but fill,
+**Counts.** At 15 cells a group the tile holds 300 spares and the chip's top
+315, against about 16,600 and 14,700 logic cells (every cell but fill,
 antenna diodes and pads), about 2 % of each. The tie cells add 5 a group.
 Utilization at the start of placement is measured without spares as
 before. The final utilization is given with and without them in

@@ -162,7 +162,7 @@ case analysis, since the chip's own tree and buffers drive the tile's ports.
 Spare cells
 -----------
 
-Twenty groups of 16 spare cells (*Floorplan*, section Spare cells) stand on
+Twenty groups of 15 spare cells (*Floorplan*, section Spare cells) stand on
 a grid of five columns by four rows over the core, one at the centre of
 each 209 x 113 um cell, so that every point of the core lies within 162 um
 of a group, wherever placement puts the control logic and the datapath

@@ -243,52 +243,75 @@ Crosstalk bound
 ---------------
 
 No tool on this machine analyses crosstalk, so each layout is timed under a
-bound on it instead. Sign-off's extraction keeps every coupling capacitance
-of 0.1 fF and more between two nets, and grounds the smaller ones. The
-bound reads those parasitics twice in one on-chip-variation session. The
-late set counts every coupling capacitance twice to ground, as if each
-neighbour switched the other way at the same time, and the early set
-counts it as zero, as if each switched the same way. Setup then sees
-slowed data and launch clock against a sped capture clock, and hold the
-reverse. The timer's ``read_spef`` takes the factor as
-``-coupling_reduction_factor``. A small case of a few cells and a
-hand-written SPEF, run with every check, shows what the timer does with
-the factors 0, 1 and 2 and which set each side of a path takes.
+bound on it instead. Sign-off's extraction writes its coupling
+capacitances into the SPEF as capacitors between nets. The bound reads
+those parasitics twice in one on-chip-variation session. The late set
+counts every coupling capacitance twice to ground, as if each neighbour
+switched the other way at the same time, and the early set counts it as
+zero, as if each switched the same way. Setup then sees slowed data and
+launch clock against a sped capture clock, and hold the reverse. The
+timer's ``read_spef`` takes the factor as ``-coupling_reduction_factor``
+on ``-max`` (late) and ``-min`` (early) parasitics. A small case of a few
+cells and a hand-written SPEF shows what the timer does with the factors
+0, 1 and 2 and which set each side of a path takes, and a copy of its SPEF
+with every coupling grounded must stop the check, which refuses a SPEF
+without coupling capacitors.
 
-The bound runs on the tile alone, on the chip's top with the tile's views,
-and flat over both netlists, in every mode (func and shift in the tile;
-func, shift and capture in the chip), at both grades, with setup at the
-slow corner and hold at the fast one. Its target is setup and hold slack not
-below zero everywhere, with the uncertainties of the constraint files. It
-is a bound and not a crosstalk analysis: it takes no timing windows and no
-slews of the neighbours, so it assumes the worst alignment of every
-neighbour on every net, which overstates most nets, while a neighbour much
-sharper than its victim can couple more than twice its capacitance, which
-the bound does not cover.
+The bound runs on the tile alone, on the chip's top with the tile's timing
+views, and flat over both netlists, in every mode (func and shift in the
+tile; func, shift and capture in the chip), at both grades. Setup is judged
+at the slow corner and hold at the fast one, with the uncertainties of the
+constraint files, and the target is slack not below zero. The other two
+checks are reported and not judged. The check is ``make
+crosstalk-bound-tile`` and ``make crosstalk-bound-chip``.
 
-The nets that the bound is expected to bite are the long parallel buses:
-the list wires in the corridors and pin channels, the schedule, seed and
-state read wires through the tile channels, and the broadcast network. A
-miss is judged at global route and fixed in this order: the driver's size,
-by the flow's repair reading the bound's parasitics on the extracted
-layout; the layer; wider spacing for the bus by a non-default rule; and the
-router's crosstalk repair, with the reset and SRAM input nets kept out of
-it (*Chip route 1* in the run records).
+It is a bound and not a crosstalk analysis. It takes no timing windows and
+no slews of the neighbours, so it assumes the worst alignment of every
+neighbour on every net, which overstates most nets. It leaves out four
+cases:
 
-**Glitch.** A net whose coupling is more than half of its total
-capacitance is listed with its driver. A glitch on a clock, reset, scan
-enable or SRAM control net would be taken as an edge, so any such net in the
-list is routed with a non-default rule of twice the spacing. The other
-listed nets end on registers that sample them at the clock edge, where a
-glitch is covered by the bound on setup and hold.
+* a neighbour much sharper than its victim can couple more than twice its
+  capacitance, and one switching the same way and faster than its victim
+  speeds it beyond the early set;
+* the timer credits the difference between the late and early arrival on
+  the clock path that launch and capture share, coupling included, although
+  for setup the two edges are a cycle apart and may meet different
+  neighbours (the check prints this credit under the bound and nominal);
+* the tile and the top are extracted apart, so the coupling between the
+  top's wires and the tile's edge is in neither SPEF;
+* the tile's timing views come from nominal parasitics, so the top alone
+  sees the tile's port paths without the bound, which the flat run covers.
+
+**Repair under the bound.** The flows read their own extraction under the
+bound at the ECO stage, so that repair meets it. The tile repairs setup and
+hold under the bound at both corners. The chip repairs setup and the
+limits under the bound, and hold with the fast corner under the bound and
+the slow corner nominal, one kind a round, since the bound's hold at the
+slow corner is no target and repairing it took the setup slack of the same
+SRAM input paths at 160 MHz (run record *Crosstalk bound 1*).
+
+**Glitch.** A net whose coupling is more than half of its capacitance is
+listed with its driver. A glitch on a clock, reset, scan enable or SRAM
+control net would be taken as an event, so any such net in the list must be
+routed with a non-default rule of twice the spacing on its layers, and the
+check fails otherwise. The other listed nets end on registers that sample
+them at the clock edge, where a glitch is covered by the bound on setup and
+hold. The tile routes all its clock, reset and scan enable nets at twice
+the spacing on Metal1 to Metal5. At the chip that many nets crowd the
+channels between the tiles beyond what global routing can fill, so after
+the first detailed route the sensitive nets whose coupling in the flow's
+extraction is over 40 % of their wire capacitance get the rule and are
+routed again. The sensitive nets are the clocks below the trunk, resets,
+scan enables, the test mode, the SRAMs' address and enables and the inputs
+of synchronizers, each with the repeaters in front of it.
 
 **Clock wires.** The trunk is routed with twice the width and twice the
-spacing. Below it, the chip's branches and every tile's tree use the
-default width and spacing of their layers. The chip's clock nets take
-TopMetal1 and TopMetal2, where they have few neighbours, and the tile's
-take Metal2 to Metal4 like the signals. The skew under the bound is the
-flat skew of ``make clock-insertion-chip`` with the late set on the clock
-paths.
+spacing. Below it, the chip's branches take TopMetal1 and TopMetal2 at the
+default width, with twice the spacing where the first extraction found them
+over 40 % coupled, and the tile's tree takes Metal2 to Metal4 at the
+default width and twice the spacing. The skew under the bound is the flat
+spread of the late arrivals at the slow corner, with the late set on every
+clock net (``make crosstalk-bound-chip``).
 
 Host inputs and SRAM read lines
 -------------------------------
@@ -299,18 +322,20 @@ up to 0.66 ns of hold slack at the fast corner in capture and shift, while
 the func setup of ``host_in_data[14]`` at the slow corner was 0.084 ns at
 160 MHz. A cell of that chain costs about three times as much at the slow
 corner as at the fast one. The route stage therefore trims each host
-input's chain on the extracted layout, taking cells off, largest first,
-while the input's hold slack at the fast corner stays above 0.2 ns in
-every mode. In a trial on release 1.1's 160 MHz layout one cell came off
-each of the 18 inputs, and the setup of ``host_in_data[14]`` went to
-0.76 ns.
+input's chain on the extracted layout, taking cells off the input's worst
+hold path, largest first, while its hold slack at the fast corner stays
+above 0.2 ns in every mode. In a trial on release 1.1's 160 MHz layout 18
+cells came off, and the setup of ``host_in_data[14]`` went to 0.76 ns.
+The receive registers stay where they were, at the south end of
+``band_west``, about 2 mm of wire from the upper data pads.
 
 At 140 MHz, global placement drew the capture registers along their pin
 channels towards the corridors, up to 150 um and more from the SRAM's read
 pin, and the route stage buffered those read lines. Placement now moves
-every capture register to its read pin, in the row of its fence nearest
-the pin, before the chains are stitched, as the 160 MHz layout came out
-unaided. No read line should then need a buffer in either grade.
+every capture register that stands farther than 40 um from its read pin
+back along its row until it is within 40 um, before the chains are
+stitched. The route stage counts the read pins that still need a buffer,
+which must be none.
 
 160 MHz grade
 -------------
