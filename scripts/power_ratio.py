@@ -29,8 +29,15 @@ STATES = ("T0", "T1", "TX", "TC")
 # least share of cell pins that the activity must reach
 ANNOTATED_SHARE = 0.95
 
-# drivers without parasitics allowed beyond the pad nets
+# drivers without parasitics allowed beyond the pad nets and the spares
 UNEXPLAINED_LIMIT = 0
+
+# Output pins of spare cells (Floorplan, section Spare cells): a free
+# spare's output is open, so it has no wire and the extraction writes
+# nothing for it. A spare that a change takes drives a routed net and is
+# extracted like any other cell. Tie cells are not matched: their nets
+# reach the spares' inputs.
+SPARE_OUTPUT = re.compile(r"(^|/)spare_[A-Za-z0-9]+_(inv|nand2|nand3|nor2|nor3|a21oi|mux2|buf2|buf4|flop)_\d+/(Y|X|Q)$")
 
 # tiles whose list pipelines run at half load and in idle (Specification,
 # Power), where full load runs all four
@@ -429,15 +436,16 @@ def check_annotation(work, grouping, levels, top):
 
     every = read_drivers(work / "drivers.txt")
     missing = read_drivers(work / "unannotated.txt")
-    print(f"{'parasitics':<22}{'drivers':>9}{'annotated':>11}{'pad nets':>10}{'other':>7}")
+    print(f"{'parasitics':<22}{'drivers':>9}{'annotated':>11}{'pad nets':>10}{'spares':>8}{'other':>7}")
     unexplained = []
     for level in [top] + list(levels):
         drivers = sum(1 for pin in every if level_of(pin) == level)
         bare = [pin for pin in missing if level_of(pin) == level]
         pads = [pin for pin in bare if level == top and pad_net(pin)]
-        other = [pin for pin in bare if pin not in pads]
+        spares = [pin for pin in bare if pin not in pads and SPARE_OUTPUT.search(pin)]
+        other = [pin for pin in bare if pin not in pads and pin not in spares]
         name = level if level == top else f"{level} ({levels[level]})"
-        print(f"{name:<22}{drivers:>9}{drivers - len(bare):>11}{len(pads):>10}{len(other):>7}")
+        print(f"{name:<22}{drivers:>9}{drivers - len(bare):>11}{len(pads):>10}{len(spares):>8}{len(other):>7}")
         if drivers == 0:
             raise CannotRun(f"the timer lists no drivers in {level}")
         unexplained += other
