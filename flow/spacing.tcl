@@ -208,3 +208,36 @@ proc space_coupled_nets {rule layers sources pin_classes spef limit {always {}} 
   puts "spacing: [dict size $spaced] of [dict size $chosen] sensitive nets, $rule_text, at twice the spacing\
     ([class_counts $spaced])"
 }
+
+# Sensitive nets without a rule get one: every net of the given classes,
+# and, where an extracted SPEF is named, every sensitive net that it does
+# not hold, which a repair made after that extraction. A net that has wires
+# loses them, so that the next routing places it again. Called ahead of the
+# first global route for the classes that are spaced whole, and ahead of
+# each incremental route's end, so that repeaters and hold cells that a
+# repair puts in front of a sensitive pin take the rule of the net they
+# split.
+proc space_unruled_nets {rule layers sources pin_classes classes {spef ""}} {
+  set block [ord::get_db_block]
+  set extracted {}
+  if {$spef ne ""} {
+    set extracted [coupling_shares $spef]
+  }
+  set spaced [dict create]
+  dict for {name class} [sensitive_nets $sources $pin_classes] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    if {$class in $classes || ($spef ne "" && ![dict exists $extracted $name])} {
+      dict set spaced $name $class
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  space_nets $rule $layers [dict keys $spaced]
+  puts "spacing: [dict size $spaced] nets without a rule at twice the spacing\
+    ([expr {[dict size $spaced] ? [class_counts $spaced] : "none"}])"
+}

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] fences.tcl]
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] .. spacing.tcl]
 
 set started [clock seconds]
 set eco_in [setting ECO_IN $build/route/$design]
@@ -225,6 +226,7 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
+  space_unruled_nets $sensitive_rule $sensitive_layers $sensitive_sources $sensitive_pins $sensitive_ahead $out.spef
   global_route -end_incremental
 
   # route

@@ -97,6 +97,11 @@ foreach net [$block getNets] {
 }
 puts "route: $strips strips kept clear beside wide TopMetal2"
 
+# The clocks below the trunk and the SRAMs' control nets are spaced whole
+# from the first global route, so that the router plans their tracks with
+# the rule (Timing, section Crosstalk bound).
+space_unruled_nets $sensitive_rule $sensitive_layers $sensitive_sources $sensitive_pins $sensitive_ahead
+
 global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
 puts "route: [count_overflow $reports/route_congestion.rpt] gcell edges over capacity at global route"
 estimate_parasitics -global_routing
@@ -152,6 +157,7 @@ foreach inst [$block getInsts] {
 }
 puts "route: $read_buffers SRAM read pins buffered"
 detailed_placement
+space_unruled_nets $sensitive_rule $sensitive_layers $sensitive_sources $sensitive_pins $sensitive_ahead
 global_route -end_incremental
 estimate_parasitics -global_routing
 
@@ -163,6 +169,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 adopt_into_fences
 detailed_placement
+space_unruled_nets $sensitive_rule $sensitive_layers $sensitive_sources $sensitive_pins $sensitive_ahead
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 puts "route: [count_overflow $reports/route_congestion_repair.rpt] gcell edges over capacity after repair"
 estimate_parasitics -global_routing
@@ -234,6 +241,7 @@ global_route -start_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 adopt_into_fences
 detailed_placement
+space_unruled_nets $sensitive_rule $sensitive_layers $sensitive_sources $sensitive_pins $sensitive_ahead
 global_route -end_incremental
 
 # Fill goes in ahead of the detailed route, so that the router sees every
@@ -326,6 +334,7 @@ foreach port [get_ports $host_input_ports] {
 puts "trim: $trimmed hold cells taken off the host inputs"
 adopt_into_fences
 detailed_placement
+space_unruled_nets $sensitive_rule $sensitive_layers $sensitive_sources $sensitive_pins $sensitive_ahead $build/route/$design.spef
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect

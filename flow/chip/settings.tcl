@@ -332,6 +332,16 @@ set sensitive_share 0.4
 # layout's detailed routing.
 set sensitive_always {clock}
 set sensitive_floor 0.05
+# Spaced again after the first detailed route, the clock branches took
+# detours and up to 193 vias a net, and with sign-off's resistance of a cut
+# the banks' registers came 0.3 ns later than at release 1.1, over the
+# skew limit at 140 MHz. Sign-off's extraction also found SRAM control nets
+# over half coupled that the flow's had under the share, and hold cells
+# added after the spacing split such nets without the rule. So the clocks
+# below the trunk and the SRAMs' control nets take the rule whole ahead of
+# the first global route, and every route stage gives it to the sensitive
+# nets that a repair makes (run record Crosstalk bound 1).
+set sensitive_ahead {clock sram_control}
 set sensitive_sources {u_pad_ring.u_test_mode.u_cell/p2c}
 set sensitive_pins {
   reset {*/RESET_B sca_tile/rst_n}
