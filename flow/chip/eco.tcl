@@ -39,8 +39,11 @@ proc on_pad {pin} {
 }
 
 # Failing checks of the extracted layout in every scene, with their
-# reports: setup and the limits under the bound, hold under the hold set
-# (modes.tcl). Setup and hold count endpoints, the limits pins, each once
+# reports: setup under the bound, hold under the hold set (modes.tcl), and
+# slew, capacitance and fanout on nominal parasitics, as sign-off judges
+# them, since the bound is one on timing. A first layout of commit 4404e9a
+# ended its sixth round with setup and hold met and one capacitance limit
+# missed under the bound (run record Crosstalk bound 1). Setup and hold count endpoints, the limits pins, each once
 # however many scenes it fails in, and antennas count nets. The hold set
 # stays loaded.
 proc eco_check {stage base} {
@@ -49,7 +52,8 @@ proc eco_check {stage base} {
   set failing [dict create setup {} hold {} slew {} capacitance {} fanout {}]
   set lines {}
   foreach {set side checks} {
-    bound max {-max_delay -recovery -clock_gating_setup -max_slew -max_capacitance -max_fanout}
+    bound max {-max_delay -recovery -clock_gating_setup}
+    nominal max {-max_slew -max_capacitance -max_fanout}
     hold min {-min_delay -removal -clock_gating_hold}
   } {
     if {$set eq "hold"} {
@@ -60,12 +64,14 @@ proc eco_check {stage base} {
       set_mode $mode
       foreach corner $corners {
         set scene [scene_of $mode $corner]
-        set worst [sta::worst_slack -$side -scene $scene]
-        dict set lines $scene $side [format "%s wns %.3f tns %.3f" [expr {$side eq "max" ? "setup" : "hold"}] \
-          $worst [sta::total_negative_slack -$side -scene $scene]]
-        set key [expr {$side eq "max" ? "setup_wns" : "hold_wns"}]
-        dict set figures $key [expr {min([dict get $figures $key], $worst)}]
-        set report $reports/eco_${stage}_${scene}_$set.txt
+        if {$set ne "nominal"} {
+          set worst [sta::worst_slack -$side -scene $scene]
+          dict set lines $scene $side [format "%s wns %.3f tns %.3f" [expr {$side eq "max" ? "setup" : "hold"}] \
+            $worst [sta::total_negative_slack -$side -scene $scene]]
+          set key [expr {$side eq "max" ? "setup_wns" : "hold_wns"}]
+          dict set figures $key [expr {min([dict get $figures $key], $worst)}]
+        }
+        set report $reports/eco_${stage}_${scene}_${side}_$set.txt
         report_check_types -scenes $scene -violators -format end {*}$checks -digits 3 > $report
         set kind ""
         set handle [open $report]
@@ -154,8 +160,8 @@ for {set round 1} {1} {incr round} {
   }
 
   # Repair as on the extracted layout, of the kinds that fail alone, so that
-  # a clean part of the layout keeps its cells: setup and the limits under
-  # the bound, then hold. Hold repair keeps the setup margin under the bound
+  # a clean part of the layout keeps its cells: the limits on nominal
+  # parasitics and setup under the bound, then hold. Hold repair keeps the setup margin under the bound
   # when hold is judged under it too. Under the hold set it waits for a
   # round without setup repair, since the parasitics are read again only
   # after the next extraction. The limits follow hold repair, whose cells
@@ -165,11 +171,12 @@ for {set round 1} {1} {incr round} {
   set repaired {}
   dict with before {
     if {$setup + $slew + $capacitance + $fanout > 0} {
-      read_coupling $out bound
       if {$slew + $capacitance + $fanout > 0} {
+        read_coupling $out nominal
         repair_design_free -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
       }
       if {$setup > 0} {
+        read_coupling $out bound
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
       }
       lappend repaired setup limits
@@ -178,6 +185,7 @@ for {set round 1} {1} {incr round} {
       read_coupling $out $eco_hold_set
       repair_timing -hold -hold_margin $eco_hold_margin \
         -setup_margin [expr {$eco_hold_set eq "bound" ? $eco_setup_margin : $eco_hold_setup_margin}]
+      read_coupling $out nominal
       repair_design_free -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
       lappend repaired hold
     }

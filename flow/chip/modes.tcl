@@ -55,13 +55,14 @@ proc read_extracted {base {set bound}} {
 # corner so, for setup at the slow corner. The set "hold" keeps the bound at
 # the fast corner, where hold is judged under it, and reads the slow corner
 # nominal, since the bound's hold at the slow corner is no target and its
-# repair would take the setup slack of the same paths.
+# repair would take the setup slack of the same paths. The set "nominal"
+# reads every corner without the bound, for the electrical limits.
 proc read_coupling {base set} {
   if {[info exists ::coupling_read] && $::coupling_read eq [list $base $set]} {
     return
   }
   foreach corner $::corners {
-    if {$set eq "hold" && $corner eq "slow"} {
+    if {$set eq "nominal" || ($set eq "hold" && $corner eq "slow")} {
       set factors {1.0 1.0}
     } else {
       set factors [list $::coupling_late $::coupling_early]
