@@ -25,9 +25,53 @@ proc scene_of {mode corner} {
 # counts the pad's pin shapes as 1.5 pF of it, which sign-off's gives none
 # and which would slow every input by a nanosecond at the slow corner. Those
 # nets are left out.
+#
+# The platform's RC script, which the estimates need, also sets each cut
+# layer's resistance in the database to its figure in kohm (0.002 for Via1,
+# read as ohm), so that the extraction counted no via. The technology LEF
+# gives 20 ohm for Via1 to Via4, 22 for Cont, 4 for TopVia1 and 2.2 for
+# TopVia2, which sign-off's extraction counts, and the detours of a spaced
+# clock branch with 193 vias then cost 0.3 ns at sign-off that the flow did
+# not see (run record Crosstalk bound 1). The extraction takes the LEF's
+# figures and gives the estimates theirs back.
+proc lef_cut_resistance {lef} {
+  set handle [open $lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set figures {}
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^LAYER (\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp "^END $layer\\s*\$" $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set figures $layer $ohms
+    }
+  }
+  if {![dict size $figures]} {
+    error "no cut layer with a resistance in $lef"
+  }
+  return $figures
+}
+
 proc read_extracted {base {set bound}} {
   set_operating_conditions -analysis_type on_chip_variation
+  set tech [ord::get_db_tech]
+  set kept {}
+  dict for {name ohms} [lef_cut_resistance $::tech_lef] {
+    set layer [$tech findLayer $name]
+    dict set kept $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::rcx_rules
+  dict for {name ohms} $kept {
+    [$tech findLayer $name] setResistance $ohms
+  }
   write_spef $base.spef
   set source [open $base.spef]
   set nominal [read $source]
