@@ -37,7 +37,7 @@ UNEXPLAINED_LIMIT = 0
 # nothing for it. A spare that a change takes drives a routed net and is
 # extracted like any other cell. Tie cells are not matched: their nets
 # reach the spares' inputs.
-SPARE_OUTPUT = re.compile(r"(^|/)spare_[A-Za-z0-9]+_(inv|nand2|nand3|nor2|nor3|a21oi|mux2|buf2|buf4|flop)_\d+/(Y|X|Q)$")
+SPARE_OUTPUT = re.compile(r"(^|/)spare_[A-Za-z0-9_]+_(inv|nand2|nand3|nor2|nor3|a21oi|mux2|buf2|buf4|flop)_\d+/(Y|X|Q)$")
 
 # tiles whose list pipelines run at half load and in idle (Specification,
 # Power), where full load runs all four
