@@ -90,7 +90,13 @@ foreach line [split $text \n] {
   }
   set port [get_ports -quiet $name]
   set net [expr {[llength $port] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins -quiet $name]]}]
-  set kind [expr {[llength $net] && [on_pads $net] ? "pad" : "other"}]
+  # An output that drives no net, such as a free spare cell's, has no wire
+  # to extract and is counted apart.
+  if {![llength $net] || $net eq "NULL"} {
+    emit unannotated open $name
+    continue
+  }
+  set kind [expr {[on_pads $net] ? "pad" : "other"}]
   emit unannotated $kind $name
 }
 close $out

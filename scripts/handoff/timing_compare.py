@@ -55,15 +55,17 @@ def main():
         failures.append("slack differs by %.4f ns at %s %s %s (sign-off %.4f, hand-off %.4f)" % (
             largest, *worst_key, reference[worst_key], handed[worst_key]))
 
-    other = sorted(name for name, kind in unannotated.items() if kind != "pad")
+    other = sorted(name for name, kind in unannotated.items() if kind not in ("pad", "open"))
+    open_outputs = sum(1 for kind in unannotated.values() if kind == "open")
     for name in other[:5]:
         failures.append("driver without parasitics: %s" % name)
 
     summary = "%s: %d endpoints, largest slack difference %.4f ns, worst setup %.4f (sign-off %.4f), " \
-              "worst hold %.4f (sign-off %.4f), %d unannotated drivers on pad nets, %d others" % (
+              "worst hold %.4f (sign-off %.4f), %d unannotated drivers on pad nets, %d open outputs, %d others" % (
                   args.name, len(handed), largest, handed_worst.get("max", float("nan")),
                   reference_worst.get("max", float("nan")), handed_worst.get("min", float("nan")),
-                  reference_worst.get("min", float("nan")), len(unannotated) - len(other), len(other))
+                  reference_worst.get("min", float("nan")), len(unannotated) - len(other) - open_outputs,
+                  open_outputs, len(other))
     print(summary)
     for failure in failures:
         print("  " + failure)
