@@ -9,8 +9,12 @@ pinout of the previous part carry over. What is seen at the pins is given in
 *Interface*, and the derivation of the outline and the pad ring in
 *Floorplan*.
 
-Figures in these notes come from release 1.1 at commit 0ecf770 (run record
-*Release 1.1*), in which each speed grade was built from a fresh clone by
+Sections Spare cells, Crosstalk bound and Not analysed give release 1.2's
+figures (run record *Release 1.2*). The other figures in these notes come
+from release 1.1 at commit 0ecf770 (run record *Release 1.1*) and were not
+written again for release 1.2, whose figures of record are in the README's
+targets table and run record *Release 1.2*. In release 1.1 each speed
+grade was built from a fresh clone by
 ``make signoff SIGNOFF_ARGS=--record`` and ``make handoff``, with
 ``GRADE=160`` for the faster grade. They are taken
 on the final DEF of each level and belong to the 140 MHz grade unless marked
@@ -53,6 +57,83 @@ corners have no Liberty, and ``host_out_clk`` appears as an arc from
 ``host_in_clk`` rather than as a generated clock. The SPEF files are
 sign-off's own, copied from its runs once their reports name the same final
 DEF.
+
+Spare cells
+-----------
+
+Both levels of both grades carry spare cells for a metal-only change
+(*Floorplan*, section Spare cells): 300 in the tile, in 20 groups of 15,
+and 315 in the top, in 21 groups, each group with its own sg13g2_tielo
+cells (100 in the tile, 105 in the top). Every input is tied low and every
+output is open, the spare registers (sg13g2_sdfrbpq_1, two a group) sit in
+reset on no scan chain, and no spare is in use at the release.
+
+===========  ==========  =========  ===================================================
+Level        Spares      Ties       Kinds (count in each group)
+===========  ==========  =========  ===================================================
+sca_tile     300         100        inv_1 (2), nand2_1 (2), nand3_1 (1), nor2_1 (2),
+                                    nor3_1 (1), a21oi_1 (2), mux2_1 (1), buf_2 (1),
+                                    buf_4 (1), sdfrbpq_1 (2)
+sca_chip     315         105        the same
+===========  ==========  =========  ===================================================
+
+The hand-off carries the list of each level as ``spares/sca_tile.csv`` and
+``spares/sca_chip.csv``, with the columns instance, master, group, x_um,
+y_um (the cell's lower left corner in the level's coordinates) and
+orientation, and reads it back against the final DEF: every listed cell
+must stand there with its inputs on its group's tie nets and its output
+open. A change takes the free spares nearest to its nets, and a list
+written after it leaves out the spares that it took. The tile's groups
+stand on a grid of five columns by four rows and the top's in its pin
+channels and band ends; no point of the tile's core is more than 162 um
+from a group, and no register of the top's logic more than about 250 um,
+except the tiles' reset synchronizer at the die's centre.
+
+The spares' cell area is 4,899 um2 in the tile and 5,144 um2 in the top,
+and the ties' 726 and 762 um2. At the 140 MHz grade's final layouts the
+tile holds 268,455 um2 of cells in a core of 474,647 um2 (56.6 %; 55.4 %
+without spares and ties), and the chip's finish stage reports
+3,777,383 um2 in its core of 6,774,560 um2, tiles and SRAMs included
+(55.8 %; 55.7 % without the top's spares and ties). Start utilization is
+measured without spares as before (*Floorplan*).
+
+Crosstalk bound
+---------------
+
+No crosstalk analysis was run. Each layout of release 1.2 is timed under
+a bound instead (*Timing*, section Crosstalk bound): sign-off's parasitics
+are read with every coupling capacitance counted twice to ground on late
+paths and not at all on early ones, setup at the slow corner and hold at
+the fast one, with the constraint files' uncertainties. It is a bound and
+not an analysis, and it reads sign-off's parasitics, which hold almost no
+coupling on the chip's clock branches, so on those nets it counts the
+coupling once. Figures from the record runs of run record *Release 1.2*:
+
+=============================================  ====================  ====================
+Worst slack under the bound                    140 MHz               160 MHz
+=============================================  ====================  ====================
+tile, setup (func)                             +0.266 ns             +0.208 ns
+tile, hold (func and shift)                    +0.114 ns             +0.115 ns
+top with the tile views, setup (func)          +0.344 ns             -1.704 ns
+top with the tile views, hold (every mode)     +0.099 ns             -0.021 ns
+flat, setup (func)                             +0.156 ns             -2.052 ns
+flat, hold (every mode)                        +0.099 ns             -0.021 ns
+host inputs from ``host_in_clk``, setup        +0.344 ns             +0.311 ns
+flat clock skew under the bound, chip          0.728 ns              0.614 ns
+clock skew under the bound, tile               0.154 ns              0.163 ns
+nets over half coupled, chip and tile          746 and 374           384 and 225
+of them clock, reset, scan enable, test        none without twice    none without twice
+mode, synchronizer or SRAM control             the spacing           the spacing
+=============================================  ====================  ====================
+
+The 160 MHz chip misses the bound on the state-read paths from the tiles
+to ``u_packet_engine.tx_data`` and on the hold of one SRAM data input
+(``u_bank0.g_bank[3]``, ``A_DIN[23]``); the miss is listed in
+``signoff/pending``. The nets over half coupled are listed with their
+drivers in ``build/checks/coupling_chip.rpt`` and ``coupling_tile.rpt``
+(``make crosstalk-bound-chip``, ``make crosstalk-bound-tile``); the other
+listed nets end on registers that sample them at the clock edge, where the
+bound on setup and hold covers a glitch.
 
 Die and pads
 ------------
@@ -792,12 +873,15 @@ Power results.
 Not analysed
 ------------
 
-**Crosstalk.** No crosstalk analysis was run, and sign-off's timing takes no
-coupling into account. The router's repair against crosstalk is turned off
-in the chip's router settings (``tools/pnr_chip_hooks.tcl``). On the global
-routes it had strung over 20 buffers onto a bank's reset nets, and the
-recovery check into ``u_bank0.list_first`` then missed by 1.75 ns (run record
-*Chip route 1*). Nothing stands in its place.
+**Crosstalk.** No crosstalk analysis was run. From release 1.2 each
+layout is timed under a bound on crosstalk instead (section Crosstalk
+bound), and the router's own crosstalk repair stays off in the chip's
+router settings (``tools/pnr_chip_hooks.tcl``): on the global routes it had
+strung over 20 buffers onto a bank's reset nets, and the recovery check
+into ``u_bank0.list_first`` then missed by 1.75 ns (run record *Chip route
+1*). The wire figures below were measured on release 1.1's final DEF and
+show which nets the bound bites; release 1.2 spaces the sensitive ones
+among them.
 
 The list wires are the widest buses that run side by side over a long
 distance. Each of the 1,032 nets from a capture register to a tile's list pin
@@ -971,10 +1055,16 @@ The first five are:
 The longest run beside one neighbour is 1,309 um, between ``net1495`` and
 ``net1493``, two repeated wires of the list load words.
 
-**I/O supply current density.** The current-density check covers VDD and
-VSS only. It names IOVDD and IOVSS as unanalysed, because sign-off's IR
-analysis, whose currents the check reads, leaves out the nets that feed no
-logic cell or macro. The pads' own current is also left out of the IR
+**I/O supply current density.** Sign-off's IR analysis leaves out IOVDD
+and IOVSS, which feed no logic cell or macro. ``make io-supply`` estimates
+each IOVDD and IOVSS pad's current from the output pads' switching into
+their 10 pF loads, on the workload's and the idle pattern's activity and at
+the worst toggle rate, and holds it against the DC limit of the pad's
+connection to the ring from the technology LEF. The kit's I/O
+documentation states no current figure for the supply pads, so the limit
+is the connection's. At 140 MHz the worst pad (east IOVSS) carries
+30.1 mA at the worst rate, 0.024 of its connection's limit on average and
+0.21 at the 242.8 mA peak. The pads' own current stays out of the IR
 analysis of VDD and VSS.
 
 **Other items.** The following were not analysed either:

@@ -298,18 +298,35 @@ check fails otherwise. The other listed nets end on registers that sample
 them at the clock edge, where a glitch is covered by the bound on setup and
 hold. The tile routes all its clock, reset and scan enable nets at twice
 the spacing on Metal1 to Metal5. At the chip that many nets crowd the
-channels between the tiles beyond what global routing can fill, so after
-the first detailed route the sensitive nets whose coupling in the flow's
-extraction is over 40 % of their wire capacitance get the rule and are
-routed again. The sensitive nets are the clocks below the trunk, resets,
-scan enables, the test mode, the SRAMs' address and enables and the inputs
-of synchronizers, each with the repeaters in front of it.
+channels between the tiles beyond what global routing can fill. The clocks
+below the trunk and the SRAMs' control nets take the rule ahead of the
+first global route, and after the first detailed route the other sensitive
+nets whose coupling in the flow's extraction is over 40 % of their wire
+capacitance get it and are routed again. Every later repair, in the route
+stage and in each round of the ECO stage, gives the rule to the sensitive
+nets that it makes, such as a hold cell in front of an SRAM address pin,
+before their first route. The sensitive nets are the clocks below the
+trunk, resets, scan enables, the test mode, the SRAMs' address and enables
+and the inputs of synchronizers, each with the repeaters in front of it.
+
+A first layout of the release spaced the clock branches only after the
+first detailed route. They were routed again around the wires already in
+place, with detours and up to 193 vias a net, and the flat skew at
+sign-off came to 0.92 ns at 140 MHz, against 0.58 ns at release 1.1,
+since sign-off's extraction counts 20 ohm a cut on Via1 to Via4 where
+the flow's counts 2. Sign-off's extraction also found nine SRAM control
+nets over half coupled without the rule: three that the flow's extraction
+had under the share, and six that hold and slew repair had made after the
+spacing (run record *Crosstalk bound 1*).
 
 **Clock wires.** The trunk is routed with twice the width and twice the
-spacing. Below it, the chip's branches take TopMetal1 and TopMetal2 at the
-default width, with twice the spacing where the first extraction found them
-over 40 % coupled, and the tile's tree takes Metal2 to Metal4 at the
-default width and twice the spacing. The skew under the bound is the flat
+spacing. Below it, the chip's branches are routed at the default width and
+twice the spacing from the first global route, the roots of the trees with
+the tree builder's own wider spacing. The router's clock layers
+are TopMetal1 and TopMetal2, but it takes Metal2 to Metal5 where those do
+not reach a sink, and most of the branches' wire lies on Metal5. The
+tile's tree takes Metal2 to Metal4 at the default width and twice the
+spacing. The skew under the bound is the flat
 spread of the late arrivals at the slow corner, with the late set on every
 clock net (``make crosstalk-bound-chip``).
 

@@ -213,3 +213,84 @@ area without filler cells.
      - 0, 0
      - 0 markers, deck clean
      - 293,837
+   * - Crosstalk bound 1, tile and chip at 7.142 ns, clock branches spaced after the first route
+     - 1a605ac, fresh clone
+     - chip, SIGNOFF PASS, flat skew 0.92 ns and nine SRAM control nets unspaced
+     - 0.328
+     - 0.000
+     - 0.112
+     - 0, 0
+     - 0 markers, deck clean
+     - 337,529
+   * - Crosstalk bound 1, chip at 6.25 ns, clock branches spaced after the first route
+     - 1a605ac, fresh clone
+     - chip, SIGNOFF FAIL (slew 31 pins, one Metal2 density window)
+     - 0.170
+     - 0.000
+     - 0.013
+     - not read
+     - 0 markers, 1 density marker
+     - not read
+   * - Crosstalk bound 1, chip at 7.142 ns, clocks and SRAM control spaced ahead of global route
+     - 4404e9a, fresh clone
+     - chip ECO failed (one capacitance limit under the bound after six rounds)
+     - 0.018
+     - 0.000
+     - 0.003
+     - 1, 1
+     - 0 markers
+     - not read
+   * - Crosstalk bound 1, chip at 7.142 ns, vias counted in the flow's extraction
+     - 74e0c9c, fresh clone
+     - chip ECO failed (setup under the bound after six rounds)
+     - -1.938
+     - not read
+     - -0.579
+     - 1, 1
+     - 0 markers
+     - not read
+   * - Crosstalk bound 1, chip at 6.25 ns, repair under the bound (attempt 4)
+     - 840c976 with the 160 MHz override removed, uncommitted
+     - chip ECO failed (setup under the bound after six rounds)
+     - -0.042
+     - not read
+     - 0.020
+     - not read
+     - 0 markers
+     - not read
+   * - Release 1.2, tile at 7.142 ns (clean run)
+     - 840c976, fresh clone
+     - tile, SIGNOFF PASS
+     - 0.657
+     - 0.000
+     - 0.115
+     - 7, 2
+     - 0 markers, deck clean
+     - 268,455
+   * - Release 1.2, chip at 7.142 ns (clean run)
+     - 840c976, fresh clone
+     - chip, SIGNOFF PASS
+     - 0.373
+     - 0.000
+     - 0.138
+     - 1, 1
+     - 0 markers, deck clean
+     - 338,554
+   * - Release 1.2, tile at 6.25 ns (clean run)
+     - bb6bd30, fresh clone
+     - tile, SIGNOFF PASS
+     - 0.512
+     - 0.000
+     - 0.135
+     - 4, 8
+     - 0 markers, deck clean
+     - 272,557
+   * - Release 1.2, chip at 6.25 ns (clean run)
+     - bb6bd30, fresh clone
+     - chip, SIGNOFF FAIL (one Metal2 density window)
+     - 0.166
+     - 0.000
+     - 0.040
+     - 0, 177
+     - 0 markers, 1 density marker
+     - 310,591

@@ -1,0 +1,203 @@
+Crosstalk bound 1
+=================
+
+Release 1.2 times every layout under a bound on crosstalk (*Timing*,
+section Crosstalk bound): late paths count each coupling capacitance twice
+to ground and early paths not at all. This record covers the repair under
+the bound in the flows, the three attempts at the 160 MHz chip, and the
+first whole sign-off of the release's layouts, whose own checks failed
+the flat skew and the glitch list at the 140 MHz chip and led to the
+spacing of commit 4404e9a.
+
+Repair under the bound
+----------------------
+
+The tile's ECO stage repairs setup and hold under the bound at both
+corners, and met it at both grades from the first layout. The chip's ECO
+stage repairs setup and the limits under the bound, and hold under the
+set that ``eco_hold_set`` names (``flow/chip/settings.tcl``). At 140 MHz
+the chip met the bound in the flow's own extraction after four rounds
+(setup +0.057 ns, hold +0.007 ns, both under the bound).
+
+160 MHz chip, three attempts
+----------------------------
+
+The three attempts ran in a working build during the session of commits
+e8d6901 to 239038d. Their logs were in a cache folder that the machine
+lost before they were committed, so the figures below are those read from
+the logs at the time and cannot be traced to a kept file now. Each is the
+worst slack of the chip's ECO check under the bound, in the flow's own
+extraction, at the slow corner for setup and the fast one for hold.
+
+=====================================================  =========  =========
+Attempt                                                Setup      Hold
+=====================================================  =========  =========
+1. setup and hold repaired under the bound at both     -0.551 ns  -0.239 ns
+   corners, as at 140 MHz
+2. hold repaired with the slow corner nominal          -1.86 ns   not read
+   (the hold set), after one round of hold repair
+3. as 1, with every clock net over 0.05 pF at twice    -1.983 ns  -0.372 ns
+   the spacing, after six rounds
+=====================================================  =========  =========
+
+The comment in ``flow/chip/settings.tcl`` states the attempts as short of
+setup "by 0.85 ns or more"; no kept log shows that figure, and the table
+above is what was read at the time. In every attempt the worst paths ran
+between a bank's registers and its SRAMs. The long clock branches from
+the trunk's end to the banks' and the SRAMs' clock gates
+(sg13g2_slgcp_1) carry up to half their capacitance as coupling in the
+flow's extraction, and doubling it on the late side moved the SRAMs'
+clock against the bank registers' by up to 0.8 ns, which repair then
+traded between the SRAM input's setup and hold. The 160 MHz chip was
+therefore repaired on nominal parasitics, as at release 1.1, and its
+result under the bound stands in ``signoff/pending`` with its figure
+from the release's runs (below).
+
+First whole sign-off of the release
+-----------------------------------
+
+Commit 1a605ac was built from an empty build folder in a fresh clone at
+each grade, and ``make signoff SIGNOFF_ARGS=--record`` ran at 140 MHz.
+Sign-off passed at both levels, and four of the project's own checks
+failed:
+
+.. code-block:: text
+
+   FAIL clock-insertion-chip         clock insertion: FAIL, skew 0.9235 ns is over 0.8 ns
+   FAIL crosstalk-bound-chip         coupling nets chip: FAIL, 9 flagged nets without twice the spacing (SRAM control 9)
+   FAIL power-ratio                  power ratio: 1515 drivers have no parasitics beyond the pad nets
+   FAIL power-ratio-bad              power-ratio-bad: status 2, not a failed ratio
+
+The bound's timing itself passed there: setup +0.156 ns and hold
++0.108 ns flat, +0.266 ns and +0.114 ns in the tile, +0.284 ns and
++0.108 ns at the top alone.
+
+**Power.** The 1,515 drivers are the open outputs of the free spares, 300
+in each tile and 315 in the top, which have no wire and so no
+parasitics. The power check now counts spare outputs in a column of their
+own (commit 373cd08).
+
+**Skew.** The flat spread of ``clk`` was 3.464 to 4.388 ns at the slow
+corner, with the tiles earliest and 933 of the banks' registers later
+than 4.1 ns. On the flow's own extraction the same layout spreads by
+0.73 ns (3.374 to 4.106 ns), and a rebuild of release 1.1 (commit 87fa1ba,
+in a fresh clone) by 0.66 ns, so the tree itself had changed little. The
+difference is in the wires. Release 1.2 spaced the clock nets over
+0.05 pF only after the first detailed route, so that they were routed
+again around the wires already in place:
+
+==================================  ============  ============
+Largest clock branch to the banks   release 1.1   1a605ac
+==================================  ============  ============
+wire (um)                           1,842         4,682
+vias                                53            193
+clock vias of the top, all nets     17,023        17,909
+==================================  ============  ============
+
+Sign-off's extraction counts 20 ohm a cut on Via1 to Via4 and the flow's
+2 ohm, so the branch ``clknet_leaf_0__01190_`` had 5,943 ohm in
+sign-off's parasitics and 2,439 ohm in the flow's. The stage from it to
+bank 2's control gate took 0.85 ns, and the banks' registers arrived about
+0.3 ns later than at release 1.1.
+
+**Glitch.** Of the nine SRAM control nets over half coupled without the
+rule, six were made by the route stage's hold and slew repair after the
+spacing (``hold6754``, ``load_slew5626`` and the like), and three
+(``u_bank0.row_address[3]``, ``u_bank2.bank_enable[3]`` and
+``u_bank2.bank_write[3]``) were under the 40 % share in the flow's
+extraction and at 52 to 60 % in sign-off's.
+
+**Change.** From commit 4404e9a the clocks below the trunk and the SRAMs'
+control nets take the rule ahead of the first global route, and each route
+and ECO stage gives it to the sensitive nets that its repair makes, before
+their first route (*Timing*, section Crosstalk bound).
+
+Layouts of the change
+---------------------
+
+**4404e9a, 140 MHz.** The route stage spaced 890 nets ahead of the first
+global route (575 clock, 315 SRAM control) and 370 after it (scan enable,
+reset, synchronizer and the test mode's source), with one gcell edge over
+capacity. The ECO stage then started from setup -0.262 ns on 17 endpoints
+and hold -0.850 ns on 900, most of them SRAM data inputs at the fast
+corner, and inserted 1,346 hold cells in its first round. After six rounds
+setup and hold were met under the bound (+0.018 ns and +0.003 ns), and one
+capacitance limit, judged under the bound, was still missed, so the stage
+failed. In the flow's extraction the branch to the banks' clock gates
+keeps about half its capacitance as coupling even at twice the spacing
+(0.325 pF early, 0.637 pF late), and the launch and capture clocks part
+below it, so the bound moves an SRAM's clock against its data register's
+by about 0.3 ns.
+
+**ac6546b, 140 MHz.** The ECO stage judges and repairs slew, capacitance
+and fanout on nominal parasitics, as sign-off judges them, and the bound
+stays on setup and hold. The stage met everything in three rounds (setup
++0.034 ns, hold +0.061 ns under the bound). On this layout sign-off's
+timing checks (``signoff run --only slack``) and the project's flat
+checks on their parasitics gave:
+
+=============================================  ==========
+Check                                          140 MHz
+=============================================  ==========
+sign-off setup, slow corner                    +0.309 ns
+sign-off hold, fast corner                     +0.138 ns
+flat clock spread, slow corner (limit 0.8 ns)  0.658 ns (3.551 to 4.208 ns)
+flat clock spread under the bound              0.718 ns
+glitch list                                    737 nets over half coupled, none of a
+                                               sensitive class without the rule
+crosstalk bound, tile, top and flat            passed
+=============================================  ==========
+
+**ac6546b, 160 MHz.** The ECO stage found nothing to repair on nominal
+parasitics. Sign-off's timing passed (setup +0.166 ns, hold +0.098 ns),
+and the flat spread was 0.594 ns, but sign-off's electrical check failed
+on slew: 21 pins over their limit at the slow corner, the worst
+``load_slew2020/A`` at 3.522 ns against 2.507 ns, on long scan enable
+nets that the route stage had spaced after its first detailed route. The
+bound failed at the top and flat on setup (-1.559 ns and -1.900 ns),
+on the state-read paths from the tiles to ``u_packet_engine.tx_data``.
+
+**Vias.** The platform's RC script, which the placement and routing
+estimates need, sets each cut layer's resistance in the database to its
+figure in kohm, which the database reads as ohm (0.002 for Via1), so the
+flow's extraction counted no via. The technology LEF gives 20 ohm for
+Via1 to Via4, which sign-off's extraction counts; on the 1a605ac layout
+the branch ``clknet_leaf_0__01190_`` had 5,943 ohm in sign-off's
+parasitics and 2,439 ohm in the flow's. Commit 74e0c9c had the flow's
+extraction take the LEF's figures throughout. At 140 MHz the ECO stage
+then ended six rounds with setup at -1.938 ns under the bound, and at
+160 MHz the route stage left net ``net1178`` open, which the ECO stage's
+extraction refused. From the next commit timing keeps the extraction
+without vias, and the electrical limits take a second extraction with the
+LEF's cut resistances.
+
+**840c976, 140 MHz.** With the electrical limits on the extraction that
+counts vias and timing on the one without, the ECO stage started from
+setup -0.262 ns on 17 endpoints and hold -0.850 ns on 900 and met every
+check in four rounds (setup +0.050 ns, hold +0.077 ns under the bound).
+This layout is release 1.2's 140 MHz chip; its record run is in run record
+*Release 1.2*.
+
+160 MHz chip, fourth attempt
+----------------------------
+
+On commit 840c976, with the override that makes the 160 MHz chip repair on
+nominal parasitics taken out in an uncommitted copy of
+``flow/chip/settings.tcl``, so that the chip repaired setup and hold under
+the bound as at 140 MHz, the ECO stage started from setup -0.320 ns on 13
+endpoints and hold -0.511 ns on 101 (with nine slew misses) and ended its
+sixth round at setup -0.042 ns on five endpoints and hold +0.020 ns, and
+failed:
+
+.. code-block:: text
+
+   eco: round 4 left setup wns -0.065 ns on 5 endpoints, hold wns -0.028 ns on 1, ...
+   eco: round 5 left setup wns -0.058 ns on 2 endpoints, hold wns -0.025 ns on 1, ...
+   eco: failed, ... after 6 rounds: setup wns -0.042 ns on 5 endpoints, hold wns 0.020 ns on 0, ...
+
+The five endpoints left were three bits of ``u_packet_engine.tx_data``
+(the state-read path from the tiles, -0.042 ns the worst), an SRAM data
+input of bank 0 (setup, -0.036 ns) and ``u_bank0.bank_data[0]``
+(-0.002 ns); rounds 4 and 5 had also left one hold miss under the bound. The override stays, and the 160 MHz chip's
+miss of the bound is listed in ``signoff/pending`` with its figure from
+the record run.
