@@ -1,0 +1,146 @@
+Release 1.2
+===========
+
+Release 1.2 adds spare cells and a metal-only change path, a bound on
+crosstalk, and the layout items left open at release 1.1, at both grades,
+with the RTL (b24ea4a), the outlines, the pad ring, the partition and the
+clock plan unchanged.
+
+Runs
+----
+
+Each grade was built and judged in a fresh clone of main with ``build/``
+a new link to an empty cache folder outside the checkout:
+
+.. code-block:: sh
+
+   make tile-finish tile-views tile-abstract tile-picture chip-gds chip-picture
+   make signoff SIGNOFF_ARGS=--record
+   make handoff
+   make handoff-bad
+
+and the same with ``GRADE=160``. The first clones, of commit 1a605ac, gave
+the failures that run record *Crosstalk bound 1* describes, and the layouts
+were built again from commit 840c976 (140 MHz) and bb6bd30 (160 MHz),
+which differ only in the power check's match of spare names. At 140 MHz
+the power check and its failing case had failed in the record run on the
+top's spare names and were run again in the same clone after that fix
+(``make power-ratio power-ratio-bad``, both passed). The hand-off of
+either grade failed first on the tiles' open spare outputs and was built
+again after commit a3658e5. The metal-only changes ran in the 140 MHz
+clone after its sign-off (run record *Metal-only change 1*).
+
+``signoff run --release`` from a fresh clone of the release commit was not
+run: the record runs, the metal-only changes and the hand-offs took the
+session's time, one whole sign-off at a time. The release bars stay open
+(README, section Release 1.2).
+
+Verdicts
+--------
+
+At 160 MHz the chip's sign-off failed on one Metal2 density window, and
+the hand-off's read-back refused that run (``sign-off match: FAIL``), so
+the grade's hand-off was not built. The window is listed in
+``signoff/pending``; the project's own probe of the same GDS, 800 um
+windows on a 100 um raster, found the least Metal2 coverage at 24.74 %
+over the west tiles, where the tiles' wires take about 12 %, against
+25.27 % at 140 MHz. A copy of the Metal2 fill with 0.43 um spacing and
+four passes raised that window to 25.03 % in the probe, and the kit's
+density deck (``density.drc``, run by hand in KLayout) found no marker on
+the GDS with that fill and one, M2Fil.h, on the GDS as built. The denser
+fill was not taken into the flow, since it would change the 140 MHz GDS
+that had been signed off, and it is untried at sign-off: it is the first
+step for the next layout of the grade.
+
+.. code-block:: text
+
+   SIGNOFF PASS sca_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS sca_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+   26 passed, 0 failed      (own checks at 140 MHz, power check and its case run again)
+   handoff: build/handoff, 29 files, read back in 26 checks
+   handoff-bad: every read-back failed on its bad input      (140 MHz)
+   SIGNOFF PASS sca_tile_160: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF FAIL sca_chip_160 (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
+       drc rule/M2Fil.h: 1 of 'Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 1600.00)
+   24 passed, 2 failed      (own checks at 160 MHz: signoff-chip, crosstalk-bound-chip)
+
+Worst paths, nominal
+--------------------
+
+Sign-off's worst setup (slow corner) and hold (fast corner) slack of each
+level, mode and corner of the record runs, in ns.
+
+=====  =======  ==========  ===========  ===========  ===========  ===========
+Grade  Level    Mode        Setup slow   Setup fast   Hold slow    Hold fast
+=====  =======  ==========  ===========  ===========  ===========  ===========
+140    tile     func        +0.657       +1.405       +0.364       +0.115
+140    tile     shift       +33.515      +34.263      +0.364       +0.115
+140    chip     func        +0.373       +3.179       +0.412       +0.138
+140    chip     shift       +14.563      +17.903      +0.412       +0.138
+140    chip     capture     +14.563      +17.903      +0.412       +0.138
+160    tile     func        +0.512       +1.287       +0.411       +0.135
+160    tile     shift       +33.362      +34.137      +0.411       +0.135
+160    chip     func        +0.166       +2.692       +0.168       +0.040
+160    chip     shift       +13.716      +17.545      +0.168       +0.040
+160    chip     capture     +13.716      +17.545      +0.168       +0.040
+=====  =======  ==========  ===========  ===========  ===========  ===========
+
+Worst paths under the crosstalk bound
+-------------------------------------
+
+``make crosstalk-bound-tile`` and ``make crosstalk-bound-chip`` on
+sign-off's parasitics, setup at the slow corner and hold at the fast one,
+in ns, with the endpoint of each worst path.
+
+=====  =====  ========  ========  ==============================================  ========  =====================================================
+Grade  Level  Mode      Setup     Worst setup endpoint                            Hold      Worst hold endpoint
+=====  =====  ========  ========  ==============================================  ========  =====================================================
+140    tile   func      +0.266    ``u_state.state_read_data[5]``                  +0.114    ``u_gather.gather_weight[68]``
+140    tile   shift     +33.125   ``u_state.state_read_data[5]``                  +0.114    ``u_gather.gather_weight[68]``
+140    top    func      +0.344    ``u_host_rx.data_in[14]``                       +0.099    ``u_host_tx.u_fifo.read_binary[1]``
+140    top    shift     +14.331   ``u_bank0.list_first`` (recovery)               +0.099    ``u_host_tx.u_fifo.read_binary[1]``
+140    top    capture   +14.331   ``u_bank0.list_first`` (recovery)               +0.099    ``u_host_tx.u_fifo.read_binary[1]``
+140    flat   func      +0.156    ``u_tile3/u_state.state_read_data[5]``          +0.099    ``u_host_tx.u_fifo.read_binary[1]``
+140    flat   shift     +13.803   ``u_tile2`` clock gate of a state word          +0.099    ``u_host_tx.u_fifo.read_binary[1]``
+140    flat   capture   +13.803   ``u_tile2`` clock gate of a state word          +0.099    ``u_host_tx.u_fifo.read_binary[1]``
+160    tile   func      +0.208    ``u_gather.gather_state[12]``                   +0.115    ``state_read_data[7]`` (output)
+160    tile   shift     +33.102   ``u_state.write_index[7]``                      +0.115    ``state_read_data[7]`` (output)
+160    top    func      -1.704    ``u_packet_engine.tx_data[0]``                  -0.021    ``u_bank0.g_bank[3]`` SRAM ``A_DIN[23]``
+160    top    shift     +13.568   ``u_bank2.list_valid`` (recovery)               -0.021    ``u_bank0.g_bank[3]`` SRAM ``A_DIN[23]``
+160    top    capture   +13.568   ``u_bank2.list_valid`` (recovery)               -0.021    ``u_bank0.g_bank[3]`` SRAM ``A_DIN[23]``
+160    flat   func      -2.052    ``u_packet_engine.tx_data[0]``                  -0.021    ``u_bank0.g_bank[3]`` SRAM ``A_DIN[23]``
+160    flat   shift     +13.568   ``u_bank2.list_valid`` (recovery)               -0.021    ``u_bank0.g_bank[3]`` SRAM ``A_DIN[23]``
+160    flat   capture   +13.568   ``u_bank2.list_valid`` (recovery)               -0.021    ``u_bank0.g_bank[3]`` SRAM ``A_DIN[23]``
+=====  =====  ========  ========  ==============================================  ========  =====================================================
+
+The skew under the bound (the flat spread of the late arrivals at the slow
+corner, every clock net with its late set) was 0.728 ns at the 140 MHz
+chip and 0.154 ns in the tile. At 160 MHz it was 0.614 ns at the chip and 0.163 ns in the tile.
+
+Figures
+-------
+
+=============================================  ====================  ====================
+Figure                                         140 MHz               160 MHz
+=============================================  ====================  ====================
+tile setup, slow corner                        +0.657 ns             +0.512 ns
+tile hold, fast corner                         +0.115 ns             +0.135 ns
+chip setup, slow corner                        +0.373 ns             +0.166 ns
+chip hold, fast corner                         +0.138 ns             +0.040 ns
+flat setup and hold, every mode                +0.374, +0.115 ns     +0.165, +0.040 ns
+flat clock insertion, slow corner              3.55 to 4.21 ns       3.67 to 4.26 ns
+flat clock skew (limit 0.8 ns)                 0.66 ns               0.59 ns
+sign-off's ``clock_skew_ns``                   1.04 ns               0.91 ns
+tile IR drop (limit 1.0 %)                     0.34 %                0.47 %
+chip IR drop (limit 2.0 %)                     1.65 %                1.89 %
+current density, chip, worst layer             0.53 (TopMetal1)      0.60 (TopMetal1)
+current density, tile, Metal1                  0.40                  0.66
+chip cell area, without fill                   338,554 um2           310,591 um2
+sign-off power, chip                           207.3 mW              234.1 mW
+=============================================  ====================  ====================
+
+Sign-off's ``clock_skew_ns`` counts the top's own registers and lockup
+latches in every mode, and its largest value is a lockup latch counted at
+its falling edge in shift (*Timing*, section Clock skew); it rose from
+0.92 ns at release 1.1 with the chip's new clock routing and is not the
+specification's measure, which is the flat skew.
