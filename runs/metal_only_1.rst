@@ -69,7 +69,7 @@ This is the run of ``make eco-demo-metal-tile SIGNOFF_ARGS=--record`` in
 the 140 MHz clone of run record *Release 1.2* (commit 840c976, the tile
 built as at release 1.2). A first run of the same demonstration on the
 tile of commit 1a605ac, which equals it, passed 28 checks with the lock
-check not applicable, since that clone had no ``../shared`` beside it.
+check not applicable, since that clone had no locked limits beside it to compare with.
 
 Chip
 ----
