@@ -9,8 +9,8 @@ import pya
 # Metal5 below it in windows over the tiles and the SRAMs. This fill goes
 # into the gaps that it leaves: squares of 2 um, bars of 1 by 2 um along the
 # layer's routing direction and squares of 1 um, the least width that the
-# kit allows fill. Fill keeps 0.45 um from metal and 0.44 um from other fill
-# (the kit's rules ask 0.42 for both). The die is taken in windows of
+# kit allows fill. Fill keeps 0.45 um from metal and 0.44 um from other fill,
+# and on Metal2 0.43 um from both (the kit's rules ask 0.42 for both). The die is taken in windows of
 # 300 um, so that each region stays small.
 layout = pya.Layout()
 layout.read(gds)
@@ -32,13 +32,20 @@ else:
     # alone, at most a quarter of its gaps, since its wires and the kit's
     # fill already bring it near its highest density over the die (60 %).
     sparse = globals().get("sparse", "0") == "1"
-    spacing = int((0.0 if sparse else 0.23) / dbu)
-    passes = 2
+    gap, edge, passes = (0.0 if sparse else 0.23), 0.22, 2
+    # Metal2 over the tiles: their wires take about 12 % of a window, and the
+    # fill above left one 800 um window of the 160 MHz chip at 24.74 %,
+    # under the kit's 25 % (run record Release 1.2). Keeping 0.43 um from
+    # metal and fill, with four passes into what is left beside each raster,
+    # raised it to 25.03 % in the same probe.
+    if number == 10 and not sparse:
+        gap, edge, passes = 0.215, 0.215, 4
+    spacing = int(gap / dbu)
     box = top.bbox()
     inside = pya.Region(box).sized(int(-float(inset) / dbu))
 
     bar = (1.0, 2.0) if upright else (2.0, 1.0)
-    shapes = [(1.0, 1.0, 0.5)] if sparse else [(2.0, 2.0, 0.22), bar + (0.22,), (1.0, 1.0, 0.22)]
+    shapes = [(1.0, 1.0, 0.5)] if sparse else [(2.0, 2.0, edge), bar + (edge,), (1.0, 1.0, edge)]
     metals = [layout.find_layer(number, datatype) for datatype in (0, 2, 22, 23)]
     metals = [index for index in metals if index is not None]
     units = []
