@@ -206,27 +206,6 @@ proc pin_location_um {iterm} {
   return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
 }
 
-# the point nearest a point in um inside a fence, 2 um clear of its edges;
-# trunk_end holds the tiles' reset synchronizer alone and takes nothing else
-proc nearest_fence_point {x y} {
-  set best {}
-  set distance 0.0
-  foreach name [array names ::region] {
-    if {$name eq "trunk_end"} {
-      continue
-    }
-    lassign $::region($name) x1 y1 x2 y2
-    set inside_x [expr {min(max($x, $x1 + 2.0), $x2 - 2.0)}]
-    set inside_y [expr {min(max($y, $y1 + 2.0), $y2 - 2.0)}]
-    set far [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
-    if {$best eq "" || $far < $distance} {
-      set best [list $inside_x $inside_y]
-      set distance $far
-    }
-  }
-  return $best
-}
-
 # the middle height of the pin channel fence nearest a point in um
 proc nearest_fence {x y} {
   set best {}

@@ -156,43 +156,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "route: $read_buffers SRAM read pins buffered"
-
-# A tile's output stage is sized for the 20 fF that its constraints give a
-# port, and its last cell may be a hold buffer of the smallest strength. The
-# state-read and scan outputs run from the tile channels' middle to the
-# packet engine and the band ends, and the wire up to the top's first
-# repeater loaded such a cell with 0.15 pF under the crosstalk bound, 0.7 ns
-# of the 160 MHz chip's worst path there (run record Release 1.2). Each
-# tile output whose loads lie farther than the reach gets a buffer beside
-# its pin, in the channel's fence.
-set tile_output_buffers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tile_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    lassign [pin_location_um $iterm] x y
-    set far 0.0
-    foreach load [$net getITerms] {
-      if {[$load getInst] eq $inst} {
-        continue
-      }
-      lassign [location_um [$load getInst]] load_x load_y
-      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
-    }
-    if {$far > $tile_output_reach} {
-      insert_buffer -buffer_cell $tile_output_buffer -net [$net getName] -location [nearest_fence_point $x $y] \
-        -buffer_name tile_output_buffer -net_name tile_output_buffer
-      join_region [buffer_after $net $inst]
-      incr tile_output_buffers
-    }
-  }
-}
-puts "route: $tile_output_buffers tile output pins buffered"
 detailed_placement
 space_unruled_nets $sensitive_rule $sensitive_layers $sensitive_sources $sensitive_pins $sensitive_ahead
 global_route -end_incremental

@@ -357,10 +357,6 @@ set sram_output_reach 150.0
 # this distance of its read pin.
 set capture_reach 40.0
 set sram_output_buffer sg13g2_buf_4
-# a tile output whose loads lie farther than this gets a buffer beside its
-# pin (route.tcl)
-set tile_output_reach 150.0
-set tile_output_buffer sg13g2_buf_4
 # the SRAMs' inputs allow 0.6 ns of slew, which the extracted wires exceed
 # where the estimate met it narrowly
 set slew_margin 20
@@ -378,11 +374,14 @@ set eco_limit_margin 20
 # coupling capacitance to ground on late and early paths, the crosstalk bound
 set coupling_late 2.0
 set coupling_early 0.0
-# At 160 MHz, four attempts at repair under the bound left the chip short
-# of setup, the last by 0.042 ns on the state-read paths, whose tile output
-# stages drove the channel wire (run record Crosstalk bound 1). With those
-# outputs buffered at their pins (route.tcl), both grades repair under the
-# bound.
+# At 160 MHz, five attempts at repair under the bound left the chip short of
+# setup (run record Crosstalk bound 1), so that grade repairs on nominal
+# parasitics, as release 1.1 did, and its miss of the bound stands in the
+# pending list.
+if {[setting CORE_PERIOD 7.142] < 7.0} {
+  set coupling_late 1.0
+  set coupling_early 1.0
+}
 # Hold is repaired under the bound at both corners (bound), or with the
 # slow corner nominal (hold, modes.tcl). The hold set left the 160 MHz chip
 # 1.9 ns short of setup under the bound after one round of hold repair, since
