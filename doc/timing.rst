@@ -284,11 +284,13 @@ cases:
 
 **Repair under the bound.** The flows read their own extraction under the
 bound at the ECO stage, so that repair meets it. The tile repairs setup and
-hold under the bound at both corners. The chip repairs setup and the
-limits under the bound, and hold with the fast corner under the bound and
-the slow corner nominal, one kind a round, since the bound's hold at the
-slow corner is no target and repairing it took the setup slack of the same
-SRAM input paths at 160 MHz (run record *Crosstalk bound 1*).
+hold under the bound at both corners. The 140 MHz chip repairs setup and
+hold under the bound at both corners, and the electrical limits (slew,
+capacitance, fanout) on nominal parasitics with the vias counted, as
+sign-off judges them. The 160 MHz chip repairs on nominal parasitics, as
+at release 1.1: five attempts at repair under the bound failed there, the
+closest 0.042 ns short of setup, and its miss of the bound stands in the
+pending list (run record *Crosstalk bound 1*).
 
 **Glitch.** A net whose coupling is more than half of its capacitance is
 listed with its driver. A glitch on a clock, reset, scan enable or SRAM
@@ -322,7 +324,8 @@ spacing (run record *Crosstalk bound 1*).
 **Clock wires.** The trunk is routed with twice the width and twice the
 spacing. Below it, the chip's branches are routed at the default width and
 twice the spacing from the first global route, the roots of the trees with
-the tree builder's own wider spacing. The router's clock layers
+the tree builder's own wider spacing. The router has no command for
+shields, so no net is shielded. The router's clock layers
 are TopMetal1 and TopMetal2, but it takes Metal2 to Metal5 where those do
 not reach a sink, and most of the branches' wire lies on Metal5. The
 tile's tree takes Metal2 to Metal4 at the default width and twice the

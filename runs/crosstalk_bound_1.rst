@@ -4,10 +4,11 @@ Crosstalk bound 1
 Release 1.2 times every layout under a bound on crosstalk (*Timing*,
 section Crosstalk bound): late paths count each coupling capacitance twice
 to ground and early paths not at all. This record covers the repair under
-the bound in the flows, the three attempts at the 160 MHz chip, and the
+the bound in the flows, the first three attempts at the 160 MHz chip, the
 first whole sign-off of the release's layouts, whose own checks failed
 the flat skew and the glitch list at the 140 MHz chip and led to the
-spacing of commit 4404e9a.
+spacing of commit 4404e9a, and a fourth and a fifth attempt at the
+160 MHz chip, the fifth at both grades.
 
 Repair under the bound
 ----------------------
@@ -198,6 +199,68 @@ failed:
 The five endpoints left were three bits of ``u_packet_engine.tx_data``
 (the state-read path from the tiles, -0.042 ns the worst), an SRAM data
 input of bank 0 (setup, -0.036 ns) and ``u_bank0.bank_data[0]``
-(-0.002 ns); rounds 4 and 5 had also left one hold miss under the bound. The override stays, and the 160 MHz chip's
-miss of the bound is listed in ``signoff/pending`` with its figure from
-the record run.
+(-0.002 ns); rounds 4 and 5 had also left one hold miss under the bound.
+
+Fifth attempt, both grades
+--------------------------
+
+The worst path of the 160 MHz chip under the bound in sign-off's
+parasitics (record run of bb6bd30, ``make crosstalk-bound-chip``, func at
+the slow corner, -2.052 ns) ran from ``u_tile3/u_state.state_read_data[0]``
+to ``u_packet_engine.tx_data[0]``. Inside the tile its last cell,
+``u_tile3/hold6815``, a hold buffer of the smallest strength that the
+tile's repair had sized for the port's 20 fF, drove 0.149 pF of top wire
+with a slew of 0.77 ns (0.70 ns of delay), and the top's first two
+repeaters, ``sg13g2_inv_1`` cells 310 um and 880 um along the channel
+between the tile rows, drove 0.389 pF and 0.206 pF (2.22 ns and 2.31 ns).
+Commit 8040644 gave each tile output whose loads lie over 150 um away a
+``sg13g2_buf_4`` beside its pin in the channel's fence at the route stage,
+and took out the override, so that both grades repaired under the bound.
+Both grades were built from an empty build folder in fresh clones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip ECO stage, flow's extraction
+     - 140 MHz
+     - 160 MHz
+   * - tile outputs buffered
+     - 61
+     - 62
+   * - start, under the bound
+     - setup -1.761 ns on 14 endpoints, hold -0.571 ns on 74
+     - setup -0.715 ns on 37 endpoints, hold -0.402 ns on 98, six slew
+       misses
+   * - after round 1
+     - setup -1.709 ns on 26, hold -0.333 ns on 12
+     - setup -0.823 ns on 59, hold -0.246 ns on 57
+   * - end
+     - failed after six rounds: setup -2.569 ns on 26, hold -0.297 ns on 4
+     - failed in round 2: the extraction found 631 faults of the routed
+       layout (RCX-0577)
+
+At 140 MHz the worst endpoints were no longer on the state-read paths:
+``u_bank0.row_address[3]`` and its neighbours, whose paths stay inside
+bank 0's inner pin channel, where the buffers stand nowhere, but whose
+routing the global router had laid differently. On that path the clock
+branch ``clkbuf_leaf_0__01190_`` to bank 0's clock gate loaded 0.838 pF
+late and 0.411 pF early, the common clock path gave back 1.25 ns of
+pessimism, and the data path took 7.43 ns late with cells such as
+``_07559_`` (``sg13g2_o21ai_1``) at a slew of 0.93 ns. The ECO's rounds
+made it worse, as hold repair under the bound put delay on the same
+paths. At 160 MHz the worst endpoint after round 1 was
+``u_bank0.row_address[6]`` (-0.823 ns) too, with ``u_packet_engine.tx_data``
+still at -0.515 ns.
+
+The change was taken out again (commit 174500a), and both grades were
+built anew from it: each reproduced the layout of its release 1.2 record
+run, pictures included, byte for byte. The override stays, and the
+160 MHz chip's miss of the bound is listed in ``signoff/pending`` with its
+figure from the record run. What limits it is the bound itself on the
+banks' clock branches: they keep about half their capacitance as coupling
+at twice the spacing, so that the bound parts launch and capture clocks
+inside one bank by up to 1.25 ns before the common path's pessimism is
+given back, and repair under it trades setup against hold on the same
+paths; a layout that meets it at 160 MHz needs the clock branches in the
+pin channels shielded, for which the router has no command (*Timing*,
+section Crosstalk bound).
