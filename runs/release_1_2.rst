@@ -6,8 +6,8 @@ crosstalk, and the layout items left open at release 1.1, at both grades,
 with the RTL (b24ea4a), the outlines, the pad ring, the partition and the
 clock plan unchanged.
 
-Runs
-----
+First record runs
+-----------------
 
 Each grade was built and judged in a fresh clone of main with ``build/``
 a new link to an empty cache folder outside the checkout:
@@ -35,8 +35,8 @@ run: the record runs, the metal-only changes and the hand-offs took the
 session's time, one whole sign-off at a time. The release bars stay open
 (README, section Release 1.2).
 
-Verdicts
---------
+Verdicts of the first record runs
+---------------------------------
 
 At 160 MHz the chip's sign-off failed on one Metal2 density window, and
 the hand-off's read-back refused that run (``sign-off match: FAIL``), so
@@ -63,6 +63,51 @@ step for the next layout of the grade.
    SIGNOFF FAIL sca_chip_160 (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
        drc rule/M2Fil.h: 1 of 'Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 1600.00)
    24 passed, 2 failed      (own checks at 160 MHz: signoff-chip, crosstalk-bound-chip)
+
+Second record runs
+------------------
+
+Commit 60a290f took the denser Metal2 fill into the flow at both grades:
+Metal2 fill keeps 0.43 um from metal and from other fill (the kit asks
+0.42 um) and takes four passes into what each raster leaves. On the GDS
+of the 160 MHz record run above, with its fill made again by the new
+script, sign-off's DRC (``signoff run signoff/sca_chip_160.toml --only
+drc``) found nothing under the pending row of the density window, and
+passed all else; commit d5423d1 took the row out. Commit 8040644 tried a
+fifth change for the crosstalk bound, which failed at both grades and was
+taken out again by commit 174500a (run record *Crosstalk bound 1*).
+
+Commit d5423d1 was then built at each grade in a fresh clone with an
+empty build folder, by the commands of the first record runs. Each grade
+reproduced its layout: the pictures of both levels are byte for byte
+those of the first record runs, and the 160 MHz chip's GDS is the one
+that the DRC run above judged. Every figure that sign-off recorded came
+out as in the first record runs (``runs/signoff.csv`` was written again
+with the same values), as did the crosstalk bound's worst slacks and
+skews at every level of both grades, so the tables below hold for both
+runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS sca_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS sca_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+   26 passed, 0 failed      (own checks at 140 MHz)
+   handoff: build/handoff, 29 files, read back in 26 checks
+   handoff-bad: every read-back failed on its bad input      (140 MHz)
+   SIGNOFF PASS sca_tile_160: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS sca_chip_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+   failed: crosstalk-bound-chip
+   25 passed, 1 failed      (own checks at 160 MHz)
+   handoff: build/handoff_160, 29 files, read back in 26 checks
+   handoff-bad: every read-back failed on its bad input      (160 MHz)
+
+The one own check that failed is the 160 MHz chip's crosstalk bound
+(flat setup -2.0515 ns, hold -0.0207 ns), listed in ``signoff/pending``.
+Both bars in one run (``make signoff SIGNOFF_ARGS="--release --record"``,
+tried first at 140 MHz) are refused by sign-off
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write
+it in a run of your own``), so the release runs came after these, from
+the commit that holds their figures (section Release runs).
 
 Worst paths, nominal
 --------------------

@@ -294,3 +294,57 @@ area without filler cells.
      - 0, 177
      - 0 markers, 1 density marker
      - 310,591
+   * - Crosstalk bound 1, chip at 7.142 ns, tile outputs buffered (attempt 5)
+     - 8040644, fresh clone
+     - chip ECO failed (setup under the bound after six rounds)
+     - -2.569
+     - not read
+     - -0.297
+     - 1, 1
+     - 0 markers
+     - not read
+   * - Crosstalk bound 1, chip at 6.25 ns, tile outputs buffered (attempt 5)
+     - 8040644, fresh clone
+     - chip ECO failed (extraction refused round 2's layout, 631 faults; figures after round 1)
+     - -0.823
+     - not read
+     - -0.246
+     - 0, 0
+     - not read
+     - not read
+   * - Release 1.2 second record, tile at 7.142 ns (clean run)
+     - d5423d1, fresh clone
+     - tile, SIGNOFF PASS
+     - 0.657
+     - 0.000
+     - 0.115
+     - 7, 2
+     - 0 markers, deck clean
+     - 268,455
+   * - Release 1.2 second record, chip at 7.142 ns (clean run)
+     - d5423d1, fresh clone
+     - chip, SIGNOFF PASS
+     - 0.373
+     - 0.000
+     - 0.138
+     - 1, 1
+     - 0 markers, deck clean
+     - 338,554
+   * - Release 1.2 second record, tile at 6.25 ns (clean run)
+     - d5423d1, fresh clone
+     - tile, SIGNOFF PASS
+     - 0.512
+     - 0.000
+     - 0.135
+     - 4, 8
+     - 0 markers, deck clean
+     - 272,557
+   * - Release 1.2 second record, chip at 6.25 ns (clean run)
+     - d5423d1, fresh clone
+     - chip, SIGNOFF PASS
+     - 0.166
+     - 0.000
+     - 0.040
+     - 0, 0
+     - 0 markers, deck clean
+     - 310,591
