@@ -104,3 +104,25 @@ Both changes used gates alone; no spare register was taken, so joining a
 spare register to a clock leaf, a reset and a scan chain is described in
 *Floorplan*, section Spare cells, and not shown by a run.
 
+On the release layout
+---------------------
+
+Release 1.2's final layouts (commit 2f0f362) keep the routing of commit
+840c976 and differ from it in the chip's Metal2 fill alone (commit
+60a290f). Both changes ran again in the 140 MHz release clone of run
+record *Release 1.2* (section Release runs), after its release run, with
+``make eco-demo-metal-tile SIGNOFF_ARGS=--record`` and ``make
+eco-demo-metal-chip SIGNOFF_ARGS=--record``. They took the same spares,
+routed the same nets and passed with the same figures:
+
+.. code-block:: text
+
+   metal: changed, 3 spares, 10 nets routed, 0 route markers, 0 antenna nets, 0 cells changed, in 4 s
+   base layers: 7 layers equal between build/sca_tile/final/sca_tile.gds and build/eco_metal/tile/final/sca_tile.gds
+   SIGNOFF PASS sca_tile_metal: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+   metal: changed, 2 spares, 7 nets routed, 0 route markers, 0 antenna nets, 0 cells changed, in 13 s
+   base layers: 17 layers equal between build/sca_chip/final/sca_chip.gds and build/eco_metal/chip/final/sca_chip.gds
+   SIGNOFF PASS sca_chip_metal: 31 passed; not applicable: rebuilt, faults, record
+
+The 160 MHz grade's metal-only changes (``signoff/sca_*_metal_160.toml``)
+were not run.

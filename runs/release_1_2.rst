@@ -30,10 +30,10 @@ either grade failed first on the tiles' open spare outputs and was built
 again after commit a3658e5. The metal-only changes ran in the 140 MHz
 clone after its sign-off (run record *Metal-only change 1*).
 
-``signoff run --release`` from a fresh clone of the release commit was not
-run: the record runs, the metal-only changes and the hand-offs took the
-session's time, one whole sign-off at a time. The release bars stay open
-(README, section Release 1.2).
+``signoff run --release`` was not run on these layouts: the record runs,
+the metal-only changes and the hand-offs took that session's time, one
+whole sign-off at a time. The release bars ran later, on commit 2f0f362
+(section Release runs).
 
 Verdicts of the first record runs
 ---------------------------------
@@ -108,6 +108,35 @@ tried first at 140 MHz) are refused by sign-off
 (``SIGNOFF ERROR: CI and releases compare figures with the record; write
 it in a run of your own``), so the release runs came after these, from
 the commit that holds their figures (section Release runs).
+
+Release runs
+------------
+
+Commit 2f0f362 holds the second record runs' figures and is release 1.2.
+Each grade was built from it in a new fresh clone with an empty build
+folder (``make tile-finish tile-views tile-abstract tile-picture chip-gds
+chip-picture``, with ``GRADE=160`` for the grade), then ``make signoff
+SIGNOFF_ARGS=--release`` and ``make handoff`` ran, whose manifests name the
+release commit. The release runs' record check compared every main
+figure with ``runs/signoff.csv``. Each chip's GDS came out byte for byte
+as in the second record run of its grade.
+
+.. code-block:: text
+
+   SIGNOFF PASS sca_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS sca_chip: 31 passed; not applicable: frozen, rebuilt, faults
+   26 passed, 0 failed      (own checks at 140 MHz)
+   handoff: build/handoff, 29 files, read back in 26 checks
+   SIGNOFF PASS sca_tile_160: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS sca_chip_160: 31 passed; not applicable: frozen, rebuilt, faults
+   failed: crosstalk-bound-chip
+   25 passed, 1 failed      (own checks at 160 MHz)
+   handoff: build/handoff_160, 29 files, read back in 26 checks
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of
+2f0f362: 25 passed, 0 failed. The two metal-only changes then ran in the
+140 MHz release clone and passed their sign-off (run record *Metal-only
+change 1*, section On the release layout).
 
 Worst paths, nominal
 --------------------

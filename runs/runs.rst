@@ -348,3 +348,39 @@ area without filler cells.
      - 0, 0
      - 0 markers, deck clean
      - 310,591
+   * - Release 1.2 release run, tile at 7.142 ns (clean run)
+     - 2f0f362, fresh clone
+     - tile, SIGNOFF PASS (release bars)
+     - 0.657
+     - 0.000
+     - 0.115
+     - 7, 2
+     - 0 markers, deck clean
+     - 268,455
+   * - Release 1.2 release run, chip at 7.142 ns (clean run)
+     - 2f0f362, fresh clone
+     - chip, SIGNOFF PASS (release bars)
+     - 0.373
+     - 0.000
+     - 0.138
+     - 1, 1
+     - 0 markers, deck clean
+     - 338,554
+   * - Release 1.2 release run, tile at 6.25 ns (clean run)
+     - 2f0f362, fresh clone
+     - tile, SIGNOFF PASS (release bars)
+     - 0.512
+     - 0.000
+     - 0.135
+     - 4, 8
+     - 0 markers, deck clean
+     - 272,557
+   * - Release 1.2 release run, chip at 6.25 ns (clean run)
+     - 2f0f362, fresh clone
+     - chip, SIGNOFF PASS (release bars)
+     - 0.166
+     - 0.000
+     - 0.040
+     - 0, 0
+     - 0 markers, deck clean
+     - 310,591
