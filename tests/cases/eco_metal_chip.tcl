@@ -40,12 +40,26 @@ proc driver_of {net} {
   error "metal: [$net getName] has no driver"
 }
 
-# the net ahead of the buffers that repair put on a wire
+# the net ahead of the buffers and the pairs of inverters that repair put on
+# a wire; at 160 MHz rx_data[4] reaches done_clear's and2 through two
+# sg13g2_inv_1
 proc source_of {net} {
-  set driver [driver_of $net]
-  set inst [$driver getInst]
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+  set inst [[driver_of $net] getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
     return [source_of [[$inst findITerm A] getNet]]
+  }
+  if {[string match sg13g2_inv_* $master]} {
+    set between [[$inst findITerm A] getNet]
+    set first NULL
+    foreach iterm [$between getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set first [$iterm getInst]
+      }
+    }
+    if {$first ne "NULL" && [string match sg13g2_inv_* [[$first getMaster] getName]]} {
+      return [source_of [[$first findITerm A] getNet]]
+    }
   }
   return $net
 }
