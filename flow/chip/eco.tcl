@@ -96,6 +96,29 @@ proc eco_check {stage base} {
       puts "eco: $stage $mode $corner [dict get $lines $scene max] (bound), [dict get $lines $scene min] (hold set)"
     }
   }
+  # Where the grade repairs on other factors, setup under the bound's own is
+  # counted for its sizing and told, and fails nothing.
+  dict set figures bound_setup 0
+  if {[llength $::eco_bound_moves]} {
+    read_coupling $base sizing
+    set ends {}
+    foreach mode $modes {
+      set_mode $mode
+      set scene [scene_of $mode slow]
+      set report $reports/eco_${stage}_${scene}_max_sizing.txt
+      report_check_types -scenes $scene -violators -format end -max_delay -digits 3 > $report
+      set handle [open $report]
+      foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+          dict set ends $name 1
+        }
+      }
+      close $handle
+      puts [format "eco: %s %s slow setup wns %.3f tns %.3f (under the bound, told)" $stage $mode \
+        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene]]
+    }
+    dict set figures bound_setup [dict size $ends]
+  }
   set_mode [lindex $modes 0]
   dict for {kind names} $failing {
     dict set figures $kind [dict size $names]
@@ -114,9 +137,13 @@ proc failures {figures} {
 
 proc summary {figures} {
   dict with figures {
-    return [format "setup wns %.3f ns on %d endpoints, hold wns %.3f ns on %d, slew %d, capacitance %d,\
+    set text [format "setup wns %.3f ns on %d endpoints, hold wns %.3f ns on %d, slew %d, capacitance %d,\
       fanout %d, antennas %d" $setup_wns $setup $hold_wns $hold $slew $capacitance \
       $fanout $antennas]
+    if {[llength $::eco_bound_moves]} {
+      append text ", setup under the bound $bound_setup endpoints (told)"
+    }
+    return $text
   }
 }
 
@@ -135,7 +162,7 @@ proc count_markers {report} {
 write_def $out.def
 read_extracted $out
 set before [eco_check before $out]
-if {[failures $before] == 0} {
+if {[failures $before] == 0 && [dict get $before bound_setup] == 0} {
   file copy -force $eco_in.odb $out.odb
   puts "eco: nothing to repair, [summary $before], in [expr {[clock seconds] - $started}] s"
   exit 0
@@ -180,6 +207,11 @@ for {set round 1} {1} {incr round} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
       }
       lappend repaired setup limits
+    }
+    if {[llength $eco_bound_moves] && $bound_setup > 0} {
+      read_coupling $out sizing
+      repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_last_gasp -sequence $eco_bound_moves
+      lappend repaired "setup under the bound ([join $eco_bound_moves {, }])"
     }
     if {$hold > 0 && ($eco_hold_set eq "bound" || ![llength $repaired])} {
       read_coupling $out $eco_hold_set

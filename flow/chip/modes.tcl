@@ -113,7 +113,8 @@ proc read_extracted {base {set bound}} {
 # nominal, since the bound's hold at the slow corner is no target and its
 # repair would take the setup slack of the same paths. The set "nominal"
 # reads every corner without the bound and with the vias counted, for the
-# electrical limits.
+# electrical limits. The set "sizing" reads every corner under the bound's
+# own factors, where a grade repairs on others (settings.tcl).
 proc read_coupling {base set} {
   if {[info exists ::coupling_read] && $::coupling_read eq [list $base $set]} {
     return
@@ -121,6 +122,8 @@ proc read_coupling {base set} {
   foreach corner $::corners {
     if {$set eq "nominal" || ($set eq "hold" && $corner eq "slow")} {
       set factors {1.0 1.0}
+    } elseif {$set eq "sizing"} {
+      set factors [list $::bound_late $::bound_early]
     } else {
       set factors [list $::coupling_late $::coupling_early]
     }

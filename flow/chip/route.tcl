@@ -102,6 +102,9 @@ puts "route: $strips strips kept clear beside wide TopMetal2"
 # the rule (Timing, section Crosstalk bound).
 space_unruled_nets $sensitive_rule $sensitive_layers $sensitive_sources $sensitive_pins $sensitive_ahead
 
+# The router writes a congestion report only where there is congestion, and
+# later stages write theirs under the same name, so an old one goes first.
+file delete -force $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
 global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
 puts "route: [count_overflow $reports/route_congestion.rpt] gcell edges over capacity at global route"
 estimate_parasitics -global_routing

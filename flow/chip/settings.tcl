@@ -374,13 +374,25 @@ set eco_limit_margin 20
 # coupling capacitance to ground on late and early paths, the crosstalk bound
 set coupling_late 2.0
 set coupling_early 0.0
-# At 160 MHz, five attempts at repair under the bound left the chip short of
+set bound_late $coupling_late
+set bound_early $coupling_early
+# moves of setup repair under the bound in a grade that repairs on nominal
+# parasitics
+set eco_bound_moves {}
+# At 160 MHz, six attempts at repair under the bound left the chip short of
 # setup (run record Crosstalk bound 1), so that grade repairs on nominal
-# parasitics, as release 1.1 did, and its miss of the bound stands in the
-# pending list.
+# parasitics, as release 1.1 did. Under the bound, sign-off's parasitics
+# then showed the state-read paths 2.05 ns short, behind repeaters of the
+# smallest strength that drove up to 0.39 pF, and one SRAM data input
+# 0.021 ns short of hold, 0.061 ns below its nominal slack. So each round
+# also sizes and buffers the paths that miss setup under the bound, without
+# touching the clock tree, and hold is repaired to a margin that covers the
+# bound's shift as well as the 0.06 ns that the last detailed route takes.
 if {[setting CORE_PERIOD 7.142] < 7.0} {
   set coupling_late 1.0
   set coupling_early 1.0
+  set eco_bound_moves {size buffer}
+  set eco_hold_margin 0.2
 }
 # Hold is repaired under the bound at both corners (bound), or with the
 # slow corner nominal (hold, modes.tcl). The hold set left the 160 MHz chip

@@ -38,6 +38,9 @@ space_sensitive_nets $sensitive_rule $sensitive_layers {} $sensitive_pins
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router writes a congestion report only where there is congestion, and
+# later stages write theirs under the same name, so an old one goes first.
+file delete -force $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 puts "route: [count_markers $reports/route_congestion.rpt] gcell edges over capacity at global route"
 
