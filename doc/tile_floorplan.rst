@@ -158,6 +158,13 @@ written from the routed database and its Liberty views from the final
 database and its extracted parasitics, one session for each corner. Each
 view is written from the func constraints without the driving cells and the
 case analysis, since the chip's own tree and buffers drive the tile's ports.
+With several corners loaded in one session, a view takes the slow corner's
+delays at every corner, and the fast view would then hide hold misses at
+the chip. In the views of release 1.2's release runs (commit 2f0f362), read
+after the runs, the clock-to-output arc of ``bcast_out_state`` at the least
+slew and load is 1.503 ns in the slow view, 0.953 ns in the typical one and
+0.639 ns in the fast one at 140 MHz, and 1.673, 1.067 and 0.718 ns at
+160 MHz.
 
 Spare cells
 -----------

@@ -264,3 +264,56 @@ given back, and repair under it trades setup against hold on the same
 paths; a layout that meets it at 160 MHz needs the clock branches in the
 pin channels shielded, for which the router has no command (*Timing*,
 section Crosstalk bound).
+
+Sixth attempt, clock branches on the top metals (160 MHz)
+---------------------------------------------------------
+
+The router's ``set_net_routing -layers`` gives single nets a range of
+layers. No signal runs on TopMetal2 and signals take 231 mm of TopMetal1
+against about 1 m on each of Metal4 and Metal5 (release 1.2's 160 MHz chip,
+read from its DEF), while the clock nets below the trunk ran on Metal4 and
+Metal5 (153 mm of clock wire on Metal5). In a working build of commit
+c7940a1 with an uncommitted change, the route stage gave every clock net
+below the trunk whose pins span over 300 um the layers TopMetal1 to
+TopMetal2 ahead of the first global route: 232 nets, 111 mm of half
+perimeter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 160 MHz chip, flow's extraction, slow corner
+     - release 1.2
+     - top metals
+   * - nets that missed the layers after detailed route (DRT-9860)
+     - none asked
+     - 80 of 232
+   * - nets whose rule global routing dropped for congestion (GRT-0273)
+     - 13
+     - 194
+   * - coupling share of ``clknet_leaf_6__01190_``, lifted
+     - 0.42
+     - 0.06
+   * - coupling share of ``clknet_6_0__f__01190_``, lifted
+     - 0.46
+     - 0.04
+   * - coupling share of ``clknet_1_0__f__01190_``, missed the layers
+     - 0.33
+     - 0.41
+   * - route stage, func setup under the bound
+     - -2.953 ns
+     - -3.847 ns
+   * - route stage, func hold under the bound, fast corner
+     - -0.297 ns
+     - -0.380 ns
+
+The figures under the bound come from a timing session on each route
+stage's database and extraction, with the bound's factors (a probe script
+that is not committed). On the nets that kept the layers, the coupling
+share fell to a tenth; the rest kept theirs, and the worst paths under the
+bound stayed on the state-read paths and in the banks. The ECO stage then
+repaired under the bound with the 160 MHz override taken out, as in the
+fourth attempt: it started from setup -0.902 ns on 21 endpoints and hold
+-0.867 ns on 463, and failed after six rounds at setup -3.576 ns on 62
+endpoints (``u_bank0.g_bank[1].u_sram.u_macro/A_DIN[6]``) and hold
+-0.582 ns on 22, with the SRAM data inputs of bank 0 traded between setup
+and hold as before. The change was not committed.

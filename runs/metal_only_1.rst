@@ -124,5 +124,41 @@ routed the same nets and passed with the same figures:
    base layers: 17 layers equal between build/sca_chip/final/sca_chip.gds and build/eco_metal/chip/final/sca_chip.gds
    SIGNOFF PASS sca_chip_metal: 31 passed; not applicable: rebuilt, faults, record
 
-The 160 MHz grade's metal-only changes (``signoff/sca_*_metal_160.toml``)
-were not run.
+160 MHz
+-------
+
+The 160 MHz grade's changes ran in the 160 MHz release clone of run record
+*Release 1.2*, on its release layout (commit 2f0f362), with ``make
+eco-demo-metal-tile GRADE=160 SIGNOFF_ARGS=--record`` and ``make
+eco-demo-metal-chip GRADE=160 SIGNOFF_ARGS=--record``. The tile's change
+passed at once:
+
+.. code-block:: text
+
+   metal: spare_t18_nor2_2 (sg13g2_nor2_1) at 681.60 447.93 um
+   metal: spare_t18_nand2_2 (sg13g2_nand2_1) at 676.80 447.93 um
+   metal: spare_t18_nor3_1 (sg13g2_nor3_1) at 676.56 451.71 um
+   metal: changed, 3 spares, 10 nets routed, 0 route markers, 0 antenna nets, 0 cells changed, in 3 s
+   base layers: 7 layers equal between build/sca_tile_160/final/sca_tile.gds and build/eco_metal_160/tile/final/sca_tile.gds
+   SIGNOFF PASS sca_tile_metal_160: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+
+The chip's layout script stopped before any edit:
+
+.. code-block:: text
+
+   Error: eco_metal_chip.tcl, 131 metal: done_clear's and2 does not take rx_data[4] on exactly one input
+
+At 160 MHz repair had put two ``sg13g2_inv_1`` between ``u_host_rx.rx_data[4]``
+and the and2 in front of ``u_packet_engine.done_clear``, and the script
+followed buffers alone back to the register. From commit 43f3663 it also
+follows a pair of inverters. In the same clone, with the script of that
+commit, the change passed:
+
+.. code-block:: text
+
+   metal: stop register u_packet_engine.run_stop$_DFF_PN0_, packet stop _07107_, status write _07123_
+   metal: spare_bw1_a21oi_1 (sg13g2_a21oi_1) at 475.44 757.89 um
+   metal: spare_bw1_inv_2 (sg13g2_inv_1) at 456.24 761.67 um
+   metal: changed, 2 spares, 7 nets routed, 0 route markers, 0 antenna nets, 0 cells changed, in 19 s
+   base layers: 17 layers equal between build/sca_chip_160/final/sca_chip.gds and build/eco_metal_160/chip/final/sca_chip.gds
+   SIGNOFF PASS sca_chip_metal_160: 31 passed; not applicable: rebuilt, faults, record
