@@ -107,29 +107,34 @@ paths and not at all on early ones, setup at the slow corner and hold at
 the fast one, with the constraint files' uncertainties. It is a bound and
 not an analysis, and it reads sign-off's parasitics, which hold almost no
 coupling on the chip's clock branches, so on those nets it counts the
-coupling once. Figures from the record runs of run record *Release 1.2*:
+coupling once. Figures from the record runs of run record *Release 1.2*,
+the last column from that of main's 160 MHz chip:
 
-=============================================  ====================  ====================
-Worst slack under the bound                    140 MHz               160 MHz
-=============================================  ====================  ====================
-tile, setup (func)                             +0.266 ns             +0.208 ns
-tile, hold (func and shift)                    +0.114 ns             +0.115 ns
-top with the tile views, setup (func)          +0.344 ns             -1.704 ns
-top with the tile views, hold (every mode)     +0.099 ns             -0.021 ns
-flat, setup (func)                             +0.156 ns             -2.052 ns
-flat, hold (every mode)                        +0.099 ns             -0.021 ns
-host inputs from ``host_in_clk``, setup        +0.344 ns             +0.311 ns
-flat clock skew under the bound, chip          0.728 ns              0.614 ns
-clock skew under the bound, tile               0.154 ns              0.163 ns
-nets over half coupled, chip and tile          746 and 374           384 and 225
-of them clock, reset, scan enable, test        none without twice    none without twice
-mode, synchronizer or SRAM control             the spacing           the spacing
-=============================================  ====================  ====================
+=============================================  ====================  ====================  ====================
+Worst slack under the bound                    140 MHz               160 MHz               160 MHz, 7f26bb7
+=============================================  ====================  ====================  ====================
+tile, setup (func)                             +0.266 ns             +0.208 ns             +0.208 ns
+tile, hold (func and shift)                    +0.114 ns             +0.115 ns             +0.115 ns
+top with the tile views, setup (func)          +0.344 ns             -1.704 ns             +0.164 ns
+top with the tile views, hold (every mode)     +0.099 ns             -0.021 ns             -0.008 ns
+flat, setup (func)                             +0.156 ns             -2.052 ns             -0.185 ns
+flat, hold (every mode)                        +0.099 ns             -0.021 ns             -0.008 ns
+host inputs from ``host_in_clk``, setup        +0.344 ns             +0.311 ns             +0.334 ns
+flat clock skew under the bound, chip          0.728 ns              0.614 ns              0.607 ns
+clock skew under the bound, tile               0.154 ns              0.163 ns              0.163 ns
+nets over half coupled, chip and tile          746 and 374           384 and 225           421 and 225
+of them clock, reset, scan enable, test        none without twice    none without twice    none without twice
+mode, synchronizer or SRAM control             the spacing           the spacing           the spacing
+=============================================  ====================  ====================  ====================
 
-The 160 MHz chip misses the bound on the state-read paths from the tiles
-to ``u_packet_engine.tx_data`` and on the hold of one SRAM data input
-(``u_bank0.g_bank[3]``, ``A_DIN[23]``); the miss is listed in
-``signoff/pending``. The nets over half coupled are listed with their
+Release 1.2's 160 MHz chip misses the bound on the state-read paths from
+the tiles to ``u_packet_engine.tx_data`` and on the hold of one SRAM data
+input (``u_bank0.g_bank[3]``, ``A_DIN[23]``). Main's 160 MHz chip
+(commit 7f26bb7, whose ECO stage sizes and buffers under the bound; its
+record run is in run record *Release 1.2*, section Main since the release)
+misses it inside tiles 1 and 2, flat, on ``u_state.state_read_data[9]``,
+and on the hold of ``A_DIN[12]`` of ``u_bank0.g_bank[0]``. Both misses are
+listed in ``signoff/pending``. The nets over half coupled are listed with their
 drivers in ``build/checks/coupling_chip.rpt`` and ``coupling_tile.rpt``
 (``make crosstalk-bound-chip``, ``make crosstalk-bound-tile``); the other
 listed nets end on registers that sample them at the clock edge, where the

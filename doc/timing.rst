@@ -289,8 +289,13 @@ hold under the bound at both corners, and the electrical limits (slew,
 capacitance, fanout) on nominal parasitics with the vias counted, as
 sign-off judges them. The 160 MHz chip repairs on nominal parasitics, as
 at release 1.1: five attempts at repair under the bound failed there, the
-closest 0.042 ns short of setup, and its miss of the bound stands in the
-pending list (run record *Crosstalk bound 1*).
+closest 0.042 ns short of setup, and so did a sixth with the clock
+branches on the top metals. From commit 7f26bb7 each round of its ECO
+stage also repairs setup under the bound with sizing and buffering alone,
+leaving the clock tree as it is, and tells, without failing, what is left
+under the bound in the flow's extraction, which keeps the banks'
+clock-branch coupling. Its hold is repaired to 0.2 ns. The bound's miss
+there stands in the pending list (run record *Crosstalk bound 1*).
 
 **Glitch.** A net whose coupling is more than half of its capacitance is
 listed with its driver. A glitch on a clock, reset, scan enable or SRAM

@@ -7,8 +7,9 @@ to ground and early paths not at all. This record covers the repair under
 the bound in the flows, the first three attempts at the 160 MHz chip, the
 first whole sign-off of the release's layouts, whose own checks failed
 the flat skew and the glitch list at the 140 MHz chip and led to the
-spacing of commit 4404e9a, and a fourth and a fifth attempt at the
-160 MHz chip, the fifth at both grades.
+spacing of commit 4404e9a, a fourth and a fifth attempt at the 160 MHz
+chip, the fifth at both grades, a sixth that was not committed, and the
+seventh, which main keeps since release 1.2 (commit 7f26bb7).
 
 Repair under the bound
 ----------------------
@@ -317,3 +318,87 @@ fourth attempt: it started from setup -0.902 ns on 21 endpoints and hold
 endpoints (``u_bank0.g_bank[1].u_sram.u_macro/A_DIN[6]``) and hold
 -0.582 ns on 22, with the SRAM data inputs of bank 0 traded between setup
 and hold as before. The change was not committed.
+
+Seventh attempt, sizing under the bound (160 MHz)
+-------------------------------------------------
+
+The state-read paths that missed by 2.052 ns in release 1.2's record run
+ran through top repeaters of the smallest strength (``sg13g2_inv_1``
+driving 0.389 pF and 0.206 pF, 2.22 ns and 2.31 ns under the bound), which
+repair on nominal parasitics had found fast enough. A timing session on
+that layout's ECO database and extraction (the uncommitted probe script of
+the sixth attempt) had setup under the bound at -2.846 ns in the flow's
+extraction, and one ``repair_timing -setup -sequence size`` under the
+bound took it to -0.685 ns without routing.
+
+From commit 7f26bb7 the 160 MHz chip keeps repairing on nominal
+parasitics, and each round of its ECO stage also runs setup repair under
+the bound's own factors (the set ``sizing``) with sizing and buffering
+alone and without the last steps that change the clock tree
+(``eco_bound_moves`` in ``flow/chip/settings.tcl``). That setup is told in
+the log and fails nothing, since the flow's extraction keeps the banks'
+clock-branch coupling that limited the first six attempts. Hold is
+repaired to 0.2 ns at that grade, which the route stage's repair on the
+extracted layout used; the ECO stage repairs hold only where it fails,
+and found none to repair. The 140 MHz chip is unchanged: its GDS from a
+fresh clone of 7f26bb7 has the same SHA-256 as release 1.2's.
+
+The ECO stage of a fresh clone of 7f26bb7 (empty build folder):
+
+.. code-block:: text
+
+   eco: before func slow setup wns -2.658 tns -231.794 (under the bound, told)
+   eco: to repair, setup wns 0.157 ns on 0 endpoints, hold wns 0.185 ns on 0, slew 11, ... setup under the bound 364 endpoints (told)
+   eco: round 1 repairs setup, limits, setup under the bound (size, buffer)
+   eco: after_2 func slow setup wns -0.684 tns -2.692 (under the bound, told)
+   eco: repaired, ... after 2 rounds: setup wns 0.157 ns on 0 endpoints, hold wns 0.085 ns on 0, slew 0, ... setup under the bound 10 endpoints (told), 0 route markers
+
+The ten endpoints left under the bound in the flow's extraction are row
+address and data registers of banks 2 and 3 (-0.684 ns at
+``u_bank3.row_address[4]``) and one of ``u_bcast_net.host_index``.
+
+The record run, ``make signoff GRADE=160 SIGNOFF_ARGS=--record`` in that
+clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 160 MHz chip
+     - release 1.2 (2f0f362)
+     - 7f26bb7
+   * - sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup and hold, sign-off
+     - +0.166 ns, +0.040 ns
+     - +0.166 ns, +0.092 ns
+   * - cell area, power
+     - 310,591 um2, 234.09 mW
+     - 334,574 um2 (+7.7 %), 234.31 mW
+   * - bound, top alone: setup, hold
+     - -1.704 ns, -0.021 ns
+     - +0.164 ns, -0.008 ns
+   * - bound, flat: setup, hold
+     - -2.052 ns, -0.021 ns
+     - -0.185 ns, -0.008 ns
+   * - host input margin under the bound
+     - +0.311 ns
+     - +0.334 ns (``host_in_data[7]``)
+   * - flat clock spread under the bound, slow corner
+     - 3.689 to 4.303 ns
+     - 3.673 to 4.280 ns
+   * - own checks
+     - 25 of 26 (the bound)
+     - 25 of 26 (the bound)
+
+The tile is unchanged (SIGNOFF PASS, 28 checks; +0.208 ns and +0.115 ns
+under the bound alone). The hold miss is ``A_DIN[12]`` of bank 0's first
+SRAM, +0.093 ns nominal and -0.008 ns under the bound. The setup miss lies
+inside tiles 1 and 2, from ``u_state.read_index[1]`` to
+``u_state.state_read_data[9]``, which the tile alone meets under the bound
+by +0.231 ns. Flat, the same cells from ``_13552_`` (``sg13g2_a22oi_1``)
+on take longer (0.333 ns against 0.261, then 2.016 against 1.950 and
+1.329 against 1.057 ns) at the loads and input slews that both reports
+print alike; the common clock path's credit is 0.348 ns flat against
+0.029 ns alone. The cause was not found. Both misses stand in
+``signoff/pending``.

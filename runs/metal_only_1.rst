@@ -162,3 +162,19 @@ commit, the change passed:
    metal: changed, 2 spares, 7 nets routed, 0 route markers, 0 antenna nets, 0 cells changed, in 19 s
    base layers: 17 layers equal between build/sca_chip_160/final/sca_chip.gds and build/eco_metal_160/chip/final/sca_chip.gds
    SIGNOFF PASS sca_chip_metal_160: 31 passed; not applicable: rebuilt, faults, record
+
+On main's 160 MHz chip (commit 7f26bb7, run record *Release 1.2*, section
+Main since the release) the chip's change ran again in the record run's
+clone and took the same spares (``spare_bw1_a21oi_1`` and
+``spare_bw1_inv_2``), routed the same seven nets and passed:
+
+.. code-block:: text
+
+   metal: changed, 2 spares, 7 nets routed, 0 route markers, 0 antenna nets, 0 cells changed, in 14 s
+   SIGNOFF PASS sca_chip_metal_160: 31 passed; not applicable: rebuilt, faults, record
+
+The 140 MHz chip's change was not run again with the script of commit
+43f3663. Its layout is unchanged, and the script's new branch only walks
+further back from an input that an inverter drives; since the old script
+found ``rx_data[4]`` on exactly one input there, the new one finds the same
+nets, by reading the script and not by a run.

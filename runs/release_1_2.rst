@@ -138,6 +138,94 @@ CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of
 140 MHz release clone and passed their sign-off (run record *Metal-only
 change 1*, section On the release layout).
 
+Main since the release
+----------------------
+
+Commit 7f26bb7 changes the 160 MHz chip's ECO stage (run record *Crosstalk
+bound 1*, section Seventh attempt) and deletes old congestion reports
+ahead of each route stage's global route. Each grade was built from it in
+a fresh clone with an empty build folder. The 140 MHz chip's and tile's
+GDS and the 160 MHz tile's came out with the SHA-256 of the release's
+(``39b4f3ea...`` for the 140 MHz chip), so their record and release runs
+stand. At 160 MHz, ``make signoff GRADE=160 SIGNOFF_ARGS=--record``,
+``make handoff GRADE=160`` and ``make handoff-bad GRADE=160`` ran in that
+clone, and ``make eco-demo-metal-chip GRADE=160 SIGNOFF_ARGS=--record``
+after them:
+
+.. code-block:: text
+
+   SIGNOFF PASS sca_tile_160: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS sca_chip_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+   failed: crosstalk-bound-chip
+   25 passed, 1 failed      (own checks at 160 MHz)
+   handoff: build/handoff_160, 29 files, read back in 26 checks
+   metal: changed, 2 spares, 7 nets routed, 0 route markers, 0 antenna nets, 0 cells changed, in 14 s
+   base layers: 17 layers equal between build/sca_chip_160/final/sca_chip.gds and build/eco_metal_160/chip/final/sca_chip.gds
+   SIGNOFF PASS sca_chip_metal_160: 31 passed; not applicable: rebuilt, faults, record
+
+``make handoff-bad GRADE=160`` passed. No release run was made of the
+commit. ``runs/sca_chip_160.png`` shows this layout; release 1.2's picture
+is the one of commit 2f0f362.
+
+Sign-off's worst slack of the 160 MHz chip of 7f26bb7, in ns:
+
+=====  =======  ==========  ===========  ===========  ===========  ===========
+Grade  Level    Mode        Setup slow   Setup fast   Hold slow    Hold fast
+=====  =======  ==========  ===========  ===========  ===========  ===========
+160    chip     func        +0.166       +2.667       +0.348       +0.092
+160    chip     shift       +13.555      +17.488      +0.348       +0.092
+160    chip     capture     +13.555      +17.488      +0.348       +0.092
+=====  =======  ==========  ===========  ===========  ===========  ===========
+
+Under the crosstalk bound, on sign-off's parasitics, setup at the slow
+corner and hold at the fast one, in ns:
+
+=====  ========  ========  ==============================================  ========  ==============================================
+Level  Mode      Setup     Worst setup endpoint                            Hold      Worst hold endpoint
+=====  ========  ========  ==============================================  ========  ==============================================
+top    func      +0.164    ``u_bank2.g_bank[3].captured[1]``               -0.008    ``u_bank0.g_bank[0].u_sram.u_macro/A_DIN[12]``
+top    shift     +13.363   ``u_bank2.list_valid`` (reset pin)              -0.008    ``u_bank0.g_bank[0].u_sram.u_macro/A_DIN[12]``
+top    capture   +13.363   ``u_bank2.list_valid`` (reset pin)              -0.008    ``u_bank0.g_bank[0].u_sram.u_macro/A_DIN[12]``
+flat   func      -0.185    ``u_tile1/u_state.state_read_data[9]``          -0.008    ``u_bank0.g_bank[0].u_sram.u_macro/A_DIN[12]``
+flat   shift     +13.363   ``u_bank2.list_valid`` (reset pin)              -0.008    ``u_bank0.g_bank[0].u_sram.u_macro/A_DIN[12]``
+flat   capture   +13.363   ``u_bank2.list_valid`` (reset pin)              -0.008    ``u_bank0.g_bank[0].u_sram.u_macro/A_DIN[12]``
+=====  ========  ========  ==============================================  ========  ==============================================
+
+The tile alone under the bound is as in the release's runs (+0.208 ns
+setup, +0.115 ns hold).
+
+Antennas under a stricter deck
+------------------------------
+
+The tiles' abstracts carry no antenna values, so a net across a tile's
+edge can break the antenna rule in the GDS while the router's check
+passes, and the kit's antenna deck passes most such nets, since it counts
+a driver that only a higher metal joins. Sign-off's notes on closing give
+a stricter reading of that deck: a copy of the kit's ``antenna.drc``,
+altered at run time by a ``sed`` that counts no diode for the ratio
+(neither the copy nor the command is in the repository). It ran with
+KLayout on three chip GDS files from the cache of this session's builds,
+one thread each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip GDS
+     - Markers
+     - Time
+   * - 140 MHz, release 1.2 (2f0f362; the same file as 7f26bb7's)
+     - none, in all seven rule groups (Ant.a to Ant.i)
+     - 41 min 55 s
+   * - 160 MHz, release 1.2 (2f0f362)
+     - none
+     - 41 min 59 s
+   * - 160 MHz, 7f26bb7
+     - none
+     - 36 min 2 s
+
+The deck was not seen to fail on a bad input here, and it is no make
+target; the tiles' own GDS were not run through it.
+
 Worst paths, nominal
 --------------------
 

@@ -384,3 +384,21 @@ area without filler cells.
      - 0, 0
      - 0 markers, deck clean
      - 310,591
+   * - Crosstalk bound 1, chip at 6.25 ns, clock branches on the top metals (attempt 6)
+     - c7940a1 with uncommitted changes, working build
+     - chip ECO failed (setup under the bound after six rounds)
+     - -3.576
+     - not read
+     - -0.582
+     - not read (an old congestion report was counted)
+     - 0 markers
+     - not read
+   * - Crosstalk bound 1, chip at 6.25 ns, sizing under the bound (attempt 7)
+     - 7f26bb7, fresh clone
+     - chip, SIGNOFF PASS; own checks 25 of 26 (bound: flat setup -0.185 ns, hold -0.008 ns)
+     - 0.166
+     - 0.000
+     - 0.092
+     - 0, 0
+     - 0 markers, deck clean
+     - 334,574

@@ -18,19 +18,19 @@ sca_chip,wire_length_um,2.90442e+06
 sca_chip_160,bench_power_from_ns,249792
 sca_chip_160,bench_power_to_ns,276212
 sca_chip_160,bench_sweep_cycles,264
-sca_chip_160,cell_area_um2,310591
+sca_chip_160,cell_area_um2,334574
 sca_chip_160,core_area_um2,6.77456e+06
 sca_chip_160,die_area_um2,1.09296e+07
-sca_chip_160,excepted_endpoints,3580
+sca_chip_160,excepted_endpoints,3586
 sca_chip_160,exceptions,20
-sca_chip_160,hold_slack_ns,0.040338
+sca_chip_160,hold_slack_ns,0.092354
 sca_chip_160,max_delays_ns,26.25
 sca_chip_160,period_ns,6.25
-sca_chip_160,power_mw,234.091
-sca_chip_160,setup_slack_ns,0.166448
+sca_chip_160,power_mw,234.313
+sca_chip_160,setup_slack_ns,0.166365
 sca_chip_160,synth_cells,8855
-sca_chip_160,timed_endpoints,27429
-sca_chip_160,wire_length_um,3.78974e+06
+sca_chip_160,timed_endpoints,27432
+sca_chip_160,wire_length_um,3.83906e+06
 sca_chip_metal,bench_power_from_ns,250262
 sca_chip_metal,bench_power_to_ns,280452
 sca_chip_metal,bench_sweep_cycles,264
@@ -47,6 +47,22 @@ sca_chip_metal,setup_slack_ns,0.373194
 sca_chip_metal,synth_cells,8800
 sca_chip_metal,timed_endpoints,27435
 sca_chip_metal,wire_length_um,2.90491e+06
+sca_chip_metal_160,bench_power_from_ns,249792
+sca_chip_metal_160,bench_power_to_ns,276212
+sca_chip_metal_160,bench_sweep_cycles,264
+sca_chip_metal_160,cell_area_um2,334574
+sca_chip_metal_160,core_area_um2,6.77456e+06
+sca_chip_metal_160,die_area_um2,1.09296e+07
+sca_chip_metal_160,excepted_endpoints,3586
+sca_chip_metal_160,exceptions,20
+sca_chip_metal_160,hold_slack_ns,0.092354
+sca_chip_metal_160,max_delays_ns,26.25
+sca_chip_metal_160,period_ns,6.25
+sca_chip_metal_160,power_mw,234.313
+sca_chip_metal_160,setup_slack_ns,0.166366
+sca_chip_metal_160,synth_cells,8877
+sca_chip_metal_160,timed_endpoints,27432
+sca_chip_metal_160,wire_length_um,3.83975e+06
 sca_tile,bench_power_from_ns,250262
 sca_tile,bench_power_to_ns,280452
 sca_tile,bench_sweep_cycles,264
@@ -92,3 +108,18 @@ sca_tile_metal,setup_slack_ns,0.656689
 sca_tile_metal,synth_cells,14607
 sca_tile_metal,timed_endpoints,9410
 sca_tile_metal,wire_length_um,1.23286e+06
+sca_tile_metal_160,bench_power_from_ns,249792
+sca_tile_metal_160,bench_power_to_ns,276212
+sca_tile_metal_160,bench_sweep_cycles,264
+sca_tile_metal_160,cell_area_um2,272557
+sca_tile_metal_160,core_area_um2,474647
+sca_tile_metal_160,die_area_um2,486985
+sca_tile_metal_160,excepted_endpoints,0
+sca_tile_metal_160,exceptions,2
+sca_tile_metal_160,hold_slack_ns,0.135429
+sca_tile_metal_160,period_ns,6.25
+sca_tile_metal_160,power_mw,15.7495
+sca_tile_metal_160,setup_slack_ns,0.512261
+sca_tile_metal_160,synth_cells,14708
+sca_tile_metal_160,timed_endpoints,9410
+sca_tile_metal_160,wire_length_um,1.2572e+06
