@@ -9,7 +9,8 @@ first whole sign-off of the release's layouts, whose own checks failed
 the flat skew and the glitch list at the 140 MHz chip and led to the
 spacing of commit 4404e9a, a fourth and a fifth attempt at the 160 MHz
 chip, the fifth at both grades, a sixth that was not committed, and the
-seventh, which main keeps since release 1.2 (commit 7f26bb7).
+seventh, which main keeps since release 1.2 (commit 7f26bb7), and an
+eighth that was not committed.
 
 Repair under the bound
 ----------------------
@@ -402,3 +403,32 @@ on take longer (0.333 ns against 0.261, then 2.016 against 1.950 and
 print alike; the common clock path's credit is 0.348 ns flat against
 0.029 ns alone. The cause was not found. Both misses stand in
 ``signoff/pending``.
+
+Eighth attempt, hold padded to the margin (160 MHz)
+---------------------------------------------------
+
+The ECO stage repairs hold only where it fails, so the 160 MHz grade's
+margin of 0.2 ns never reached ``A_DIN[12]``, whose nominal hold slack of
++0.093 ns fell to -0.008 ns under the bound. In a working build of
+commit b736902 (whose flow is that of 7f26bb7) with an uncommitted
+change, the first round of that stage also ran hold repair to the margin
+on every endpoint; a fresh clone of the same change gave a GDS with the
+same SHA-256. The stage ended after three
+rounds with setup +0.157 ns and hold +0.104 ns nominal in the flow's
+extraction, and 16 endpoints under the bound there. ``make signoff
+GRADE=160`` in the working build, without ``--record``:
+
+* sign-off passed every check of the chip but ``record``, which compares
+  the figures with ``runs/signoff.csv`` and so fails on a layout that is
+  not recorded: setup +0.167 ns, hold +0.137 ns, cell area 337,602 um2,
+  234.42 mW;
+* under the bound, top alone: setup +0.165 ns, hold -0.001 ns at the same
+  ``A_DIN[12]``; flat: setup -0.185 ns at the same path inside tiles 1 and
+  2, hold -0.001 ns.
+
+The flat setup miss inside the tiles has the same slack, -0.1853 ns, on
+both top layouts, so the top's repair does not reach it. Whether release
+1.2's layout has it was not read: its flat report lists the ten worst
+paths of the clock's group, all on ``u_packet_engine.tx_data``. The change
+gained 0.007 ns of hold under the bound and missed it still, so it was not
+committed; main stays at the layout of 7f26bb7.

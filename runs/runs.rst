@@ -402,3 +402,12 @@ area without filler cells.
      - 0, 0
      - 0 markers, deck clean
      - 334,574
+   * - Crosstalk bound 1, chip at 6.25 ns, hold padded to the margin (attempt 8)
+     - b736902 with an uncommitted change, working build
+     - chip, every sign-off check but record (not a record run); bound: flat setup -0.185 ns, hold -0.001 ns
+     - 0.167
+     - 0.000
+     - 0.137
+     - 0, 0
+     - 0 markers, deck clean
+     - 337,602
