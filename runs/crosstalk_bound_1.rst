@@ -401,7 +401,12 @@ by +0.231 ns. Flat, the same cells from ``_13552_`` (``sg13g2_a22oi_1``)
 on take longer (0.333 ns against 0.261, then 2.016 against 1.950 and
 1.329 against 1.057 ns) at the loads and input slews that both reports
 print alike; the common clock path's credit is 0.348 ns flat against
-0.029 ns alone. The cause was not found. Both misses stand in
+0.029 ns alone. A timing session of the flat check's own loading (an
+uncommitted probe script) gave the nets ``_00434_``, ``_00743_``,
+``_00746_`` and ``_00747_`` of ``u_tile1`` the same pin and wire
+capacitance as the tile alone, and ``_13552_/A1`` the same slew
+(0.498 ns), while the cell's delay read 0.317 ns flat against 0.245 ns
+alone. The cause was not found. Both misses stand in
 ``signoff/pending``.
 
 Eighth attempt, hold padded to the margin (160 MHz)
