@@ -80,7 +80,7 @@ help:
 CI_CHECKS := model-test docs bench-tile bench-chip ci-flow eq-tile early-tile \
   ci-chip early-chip reset-xcheck reset-xcheck-bad gating-share gating-share-bad \
   current-density-bad io-supply-bad crosstalk-small-case crosstalk-bound-bad crosstalk-glitch-bad \
-  crosstalk-coupling-bad spares-list-bad \
+  crosstalk-coupling-bad flat-context-bad spares-list-bad \
   ci-flow@160 eq-tile@160 early-tile@160 ci-chip@160 early-chip@160 $(EXTRA_CI_CHECKS)
 
 ci:
@@ -111,7 +111,7 @@ early-chip: chip-place
 SIGNOFF_CHECKS := signoff-tile signoff-chip check-floorplan flat-timing-chip clock-insertion-chip \
   current-density-tile current-density-chip crosstalk-bound-tile crosstalk-bound-chip scan-shift power-ratio \
   io-supply gating-share reset-xcheck-netlist flat-timing-bad clock-insertion-bad current-density-bad \
-  crosstalk-bound-bad crosstalk-glitch-bad crosstalk-coupling-bad io-supply-bad scan-shift-bad power-ratio-bad \
+  crosstalk-bound-bad crosstalk-glitch-bad crosstalk-coupling-bad flat-context-bad io-supply-bad scan-shift-bad power-ratio-bad \
   reset-xcheck-bad gating-share-bad spares-list-bad
 
 # SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv

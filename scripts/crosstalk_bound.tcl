@@ -67,48 +67,58 @@ set failures 0
 foreach mode [dict keys $modes] {
   load_mode $mode
 
-  set worst [sta::worst_slack_cmd $side]
-  set path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
-  if {abs($worst) > 1.0 || ![llength $path]} {
-    puts "crosstalk bound: no $check check is timed in $mode"
-    exit 1
-  }
-  set worst [expr {$worst * 1e9}]
-  set total [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
-  set endpoint [get_full_name [get_property [lindex $path 0] endpoint]]
-  report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded -fields {capacitance slew} \
-    -digits 4 > $reports/${check}_${mode}_$corner.rpt
-  puts [format "crosstalk %-8s %-5s %-6s wns %9.4f ns  tns %11.4f ns  %s  at %s" $mode $corner $check $worst \
-    $total [expr {$worst < 0 ? "FAIL" : "ok"}] $endpoint]
-  puts [format "FIGURE xtalk_%s_%s_%s_ns %.4f" $check $mode $corner $worst]
-  puts [format "FIGURE xtalk_%s_tns_%s_%s_ns %.4f" $check $mode $corner $total]
-  if {$worst < 0} {
-    incr failures
-  }
+  dict for {context pairs} $contexts {
+    enter_context $context
+    # the free context keeps the figures' and reports' plain names
+    set tag [expr {$context eq "free" ? "" : "_$context"}]
+    set in [context_text $context]
+    set worst [sta::worst_slack_cmd $side]
+    set path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {abs($worst) > 1.0 || ![llength $path]} {
+      puts "crosstalk bound: no $check check is timed in $mode$in"
+      exit 1
+    }
+    set worst [expr {$worst * 1e9}]
+    set total [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
+    set endpoint [get_full_name [get_property [lindex $path 0] endpoint]]
+    report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded -fields {capacitance slew} \
+      -digits 4 > $reports/${check}_${mode}${tag}_$corner.rpt
+    puts [format "crosstalk %-8s %-5s %-6s wns %9.4f ns  tns %11.4f ns  %s  at %s%s" $mode $corner $check $worst \
+      $total [expr {$worst < 0 ? "FAIL" : "ok"}] $endpoint $in]
+    puts [format "FIGURE xtalk_%s_%s%s_%s_ns %.4f" $check $mode $tag $corner $worst]
+    puts [format "FIGURE xtalk_%s_tns_%s%s_%s_ns %.4f" $check $mode $tag $corner $total]
+    if {$worst < 0} {
+      incr failures
+    }
 
-  # the other check at this corner, stated and not judged
-  set other [sta::worst_slack_cmd $other_side]
-  if {abs($other) > 1.0} {
-    puts "crosstalk $mode $corner: no $other_check check is timed"
-  } else {
-    set other_path [find_timing_paths -path_delay $other_side -group_path_count 1 -sort_by_slack]
-    report_checks -path_delay $other_side -group_path_count 10 -format full_clock_expanded \
-      -fields {capacitance slew} -digits 4 > $reports/${other_check}_${mode}_${corner}_info.rpt
-    puts [format "crosstalk %-8s %-5s %-6s wns %9.4f ns  tns %11.4f ns  not judged  at %s" $mode $corner \
-      $other_check [expr {$other * 1e9}] [expr {[sta::total_negative_slack_cmd $other_side] * 1e9}] \
-      [get_full_name [get_property [lindex $other_path 0] endpoint]]]
-    puts [format "FIGURE xtalk_%s_%s_%s_info_ns %.4f" $other_check $mode $corner [expr {$other * 1e9}]]
-  }
+    # the other check at this corner, stated and not judged
+    set other [sta::worst_slack_cmd $other_side]
+    if {abs($other) > 1.0} {
+      puts "crosstalk $mode $corner: no $other_check check is timed$in"
+    } else {
+      set other_path [find_timing_paths -path_delay $other_side -group_path_count 1 -sort_by_slack]
+      report_checks -path_delay $other_side -group_path_count 10 -format full_clock_expanded \
+        -fields {capacitance slew} -digits 4 > $reports/${other_check}_${mode}${tag}_${corner}_info.rpt
+      puts [format "crosstalk %-8s %-5s %-6s wns %9.4f ns  tns %11.4f ns  not judged  at %s%s" $mode $corner \
+        $other_check [expr {$other * 1e9}] [expr {[sta::total_negative_slack_cmd $other_side] * 1e9}] \
+        [get_full_name [get_property [lindex $other_path 0] endpoint]] $in]
+      puts [format "FIGURE xtalk_%s_%s%s_%s_info_ns %.4f" $other_check $mode $tag $corner [expr {$other * 1e9}]]
+    }
 
-  if {$host_inputs ne "" && $mode eq "func" && $corner eq "slow"} {
-    host_input_slacks $mode
+    if {$host_inputs ne "" && $mode eq "func" && $corner eq "slow" && $context eq "free"} {
+      host_input_slacks $mode
+    }
+    leave_context $context
   }
 
   # Pessimism removal gives back the late-early gap on the shared clock
   # path, coupling included, though for setup the two edges are a cycle
-  # apart and can meet other neighbours. The credit is stated against that
-  # of nominal parasitics, read last since they stay until the next mode.
+  # apart and can meet other neighbours. The credit is stated for the worst
+  # path with every context left, against that of nominal parasitics, read
+  # last since they stay until the next mode.
   if {$check eq "setup"} {
+    set path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    set endpoint [get_full_name [get_property [lindex $path 0] endpoint]]
     set worst_path [lindex $path 0]
     set start [get_property $worst_path startpoint]
     set end [get_property $worst_path endpoint]
@@ -129,7 +139,7 @@ foreach mode [dict keys $modes] {
 }
 
 if {$failures} {
-  puts "crosstalk bound: FAIL, $failures modes with negative $check slack at the $corner corner"
+  puts "crosstalk bound: FAIL, $failures modes or contexts with negative $check slack at the $corner corner"
   exit 1
 }
 puts "crosstalk bound: $check passed at the $corner corner"

@@ -25,6 +25,53 @@ foreach item [setting FLAT_MODES] {
   dict set modes $mode $sdc
 }
 
+# FLAT_CONTEXTS names the inputs that the level's users tie, one context a
+# word, as NAME=PORT:VALUE,PORT:VALUE. The chip ties each tile's tile_id to
+# the tile's number, and the timer's model of a gate's inputs that switch
+# together finds in the tile's logic, with the number constant, pairs that a
+# free tile_id hides (run record Crosstalk bound 1). A check with contexts
+# times each mode free and then in each of them.
+set contexts [dict create free {}]
+foreach item [expr {[info exists ::env(FLAT_CONTEXTS)] ? $::env(FLAT_CONTEXTS) : ""}] {
+  if {![regexp {^([A-Za-z0-9_]+)=(.+)$} $item -> name values] || $name eq "free" || [dict exists $contexts $name]} {
+    puts "flat: cannot read the context $item"
+    exit 1
+  }
+  set pairs {}
+  foreach pair [split $values ,] {
+    if {![regexp {^([^:]+):([01])$} $pair -> port value]} {
+      puts "flat: cannot read $pair in the context $name"
+      exit 1
+    }
+    lappend pairs $port $value
+  }
+  dict set contexts $name $pairs
+}
+
+# Holds the loaded mode's ports at a context's values, or frees them.
+proc enter_context {name} {
+  foreach {port value} [dict get $::contexts $name] {
+    set found [get_ports -quiet $port]
+    if {[llength $found] != 1} {
+      puts "flat: the context $name names $port, which matches [llength $found] ports"
+      exit 1
+    }
+    set_case_analysis $value $found
+  }
+}
+# " in NAME (PORT=VALUE, ...)" for a report line, empty for the free context
+proc context_text {name} {
+  if {$name eq "free"} {
+    return ""
+  }
+  return " in $name ([join [lmap {port value} [dict get $::contexts $name] {string cat $port = $value}] {, }])"
+}
+proc leave_context {name} {
+  foreach {port value} [dict get $::contexts $name] {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
 # inputs
 set missing 0
 foreach file [concat $netlists $libraries $top_spef [dict values $blocks] [dict values $modes]] {

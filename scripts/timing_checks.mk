@@ -32,13 +32,20 @@ FLAT_PAD_CELLS := sg13g2_IOPad* bondpad_70x70
 CLOCK_MODE := func
 CLOCK_NAME := clk
 
+# The chip ties each tile's tile_id to its number, so the tile is timed free
+# and with each number (contexts of flat_design.tcl); the flat chip has its
+# own ties.
+FLAT_CONTEXTS_sca_tile := id0=tile_id[0]:0,tile_id[1]:0 id1=tile_id[0]:1,tile_id[1]:0 \
+  id2=tile_id[0]:0,tile_id[1]:1 id3=tile_id[0]:1,tile_id[1]:1
+FLAT_CONTEXTS_sca_chip :=
+
 # $(1) corner, $(2) top, $(3) netlists, $(4) sign-off run of the top,
 # $(5) instances of the tile, $(6) modes as NAME=SDC, $(7) reports,
 # $(8) further libraries
 flat_env = env FLAT_CORNER=$(1) FLAT_TOP=$(2) FLAT_NETLISTS="$(3)" FLAT_LIBS="$(strip $(FLAT_LIBS_$(1)) $(8))" \
   FLAT_SPEF=$(4)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
   FLAT_BLOCKS="$(foreach i,$(5),$(i)=$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef)" \
-  FLAT_MODES="$(6)" FLAT_PHYSICAL="$(FLAT_PHYSICAL)" FLAT_PAD_CELLS="$(FLAT_PAD_CELLS)" FLAT_REPORTS=$(7) CLOCK_NAME=$(CLOCK_NAME)
+  FLAT_MODES="$(6)" FLAT_CONTEXTS="$(FLAT_CONTEXTS_$(2))" FLAT_PHYSICAL="$(FLAT_PHYSICAL)" FLAT_PAD_CELLS="$(FLAT_PAD_CELLS)" FLAT_REPORTS=$(7) CLOCK_NAME=$(CLOCK_NAME)
 flat_tile = $(call flat_env,$(1),sca_tile,$(FLAT_NETLISTS_tile),$(TILE_SIGNOFF),,$(2),$(3))
 flat_chip = $(call flat_env,$(1),sca_chip,$(FLAT_NETLISTS_chip),$(CHIP_SIGNOFF),$(CHIP_TILES),$(2),$(3))
 # the top alone, with the tile's timing views in place of its netlist
@@ -91,7 +98,7 @@ TIMING_CHECK_TARGETS := flat-timing-tile flat-timing-chip clock-insertion-tile c
   current-density-tile current-density-chip flat-timing-bad clock-insertion-bad current-density-bad timing-checks \
   crosstalk-small-case crosstalk-bound-tile crosstalk-bound-chip crosstalk-bound-bad
 .PHONY: $(TIMING_CHECK_TARGETS)
-flat-timing-% clock-insertion-% crosstalk-%: private THREADS = 2
+flat-timing-% clock-insertion-% crosstalk-% flat-context-bad: private THREADS = 2
 
 # one session a corner, each with its own libraries
 flat-timing-tile: $(addprefix flat-timing-tile-,$(FLAT_CORNERS))
@@ -272,6 +279,31 @@ crosstalk-bound-bad:
 	  > $(TIMING_CHECKS_DIR)/$@.log 2>&1; then echo "$@: the bound passed a failing case"; exit 1; fi
 	@grep -q '^FIGURE xtalk_setup_func_slow_ns -' $(TIMING_CHECKS_DIR)/$@.log \
 	  || { echo "$@: no negative setup slack, see $(TIMING_CHECKS_DIR)/$@.log"; exit 1; }
+	@echo "$@: failed as it must"
+
+# Contexts: the context case (tests/cases) meets its period free and misses
+# it with two of its inputs held, which the check must find, and a context
+# that names no port must stop the run.
+CONTEXT_CASE_SPEF = $(TIMING_CHECKS_DIR)/context_case.spef
+# $(1) contexts, $(2) reports
+context_case = env FLAT_CORNER=slow FLAT_TOP=context_case FLAT_NETLISTS=tests/cases/context_case.v \
+  FLAT_LIBS=$(XTALK_CASE_LIB) FLAT_SPEF=$(CONTEXT_CASE_SPEF) FLAT_MODES=func=tests/cases/context_case.sdc \
+  FLAT_CONTEXTS="$(1)" FLAT_REPORTS=$(2)
+.PHONY: flat-context-bad
+flat-context-bad:
+	@mkdir -p $(TIMING_CHECKS_DIR)
+	@python3 tests/cases/context_case_spef.py > $(CONTEXT_CASE_SPEF)
+	@$(call context_case,,$(TIMING_CHECKS_DIR)/context_free) $(PNR) scripts/flat_timing.tcl \
+	  > $(TIMING_CHECKS_DIR)/$@-free.log 2>&1 || { echo "$@: the case fails free, see $(TIMING_CHECKS_DIR)/$@-free.log"; exit 1; }
+	@if $(call context_case,held=sel_a:0$(comma)sel_b:0,$(TIMING_CHECKS_DIR)/context_held) $(PNR) scripts/flat_timing.tcl \
+	  > $(TIMING_CHECKS_DIR)/$@.log 2>&1; then echo "$@: flat timing passed a context that fails"; exit 1; fi
+	@grep -q '^FIGURE flat_setup_func_slow_ns 0' $(TIMING_CHECKS_DIR)/$@.log \
+	  && grep -q '^FIGURE flat_setup_func_held_slow_ns -' $(TIMING_CHECKS_DIR)/$@.log \
+	  || { echo "$@: not free met and held missed, see $(TIMING_CHECKS_DIR)/$@.log"; exit 1; }
+	@if $(call context_case,held=sel_a:0$(comma)sel_none:0,$(TIMING_CHECKS_DIR)/context_none) $(PNR) scripts/flat_timing.tcl \
+	  > $(TIMING_CHECKS_DIR)/$@-port.log 2>&1; then echo "$@: a context without its port ran"; exit 1; fi
+	@grep -q '^flat: the context held names sel_none, which matches 0 ports' $(TIMING_CHECKS_DIR)/$@-port.log \
+	  || { echo "$@: not stopped for the missing port, see $(TIMING_CHECKS_DIR)/$@-port.log"; exit 1; }
 	@echo "$@: failed as it must"
 
 # The bad case is the small case with every coupling grounded, which times
