@@ -37,6 +37,54 @@ proc scene_of {mode corner} {
   return [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 }
 
+# The chip ties each tile's tile_id to the tile's number. The timer counts
+# a gate's inputs that carry one signal as switching together, and with the
+# number held it finds such pairs that a free tile_id hides: at 160 MHz a
+# path that met the bound by +0.21 ns free missed it by 0.19 ns with the
+# number 1 or 2 (run record Crosstalk bound 1). With TILE_CONTEXTS=1 the
+# layout is judged free and with each number, and repaired in each context
+# that it fails in; the grade that needs it sets it (tile.mk).
+set contexts [dict create free {}]
+if {[info exists ::env(TILE_CONTEXTS)] && $::env(TILE_CONTEXTS) eq "1"} {
+  dict set contexts id0 {tile_id[0] 0 tile_id[1] 0}
+  dict set contexts id1 {tile_id[0] 1 tile_id[1] 0}
+  dict set contexts id2 {tile_id[0] 0 tile_id[1] 1}
+  dict set contexts id3 {tile_id[0] 1 tile_id[1] 1}
+} elseif {[info exists ::env(TILE_CONTEXTS)] && $::env(TILE_CONTEXTS) ne "0"} {
+  puts "eco: TILE_CONTEXTS must be 0 or 1, not $::env(TILE_CONTEXTS)"
+  exit 1
+}
+# whether the loaded context misses setup (max) or hold (min) in any scene
+proc context_misses {side} {
+  foreach mode $::modes {
+    foreach corner $::corners {
+      if {[sta::worst_slack -$side -scene [scene_of $mode $corner]] < 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+# holds the ports at a context's values in every mode, or frees them
+proc enter_context {name} {
+  foreach mode $::modes {
+    set_mode $mode
+    foreach {port value} [dict get $::contexts $name] {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  set_mode func
+}
+proc leave_context {name} {
+  foreach mode $::modes {
+    set_mode $mode
+    foreach {port value} [dict get $::contexts $name] {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+  set_mode func
+}
+
 # Extraction as at the finish stage, for every scene. Late paths count each
 # coupling capacitance twice to ground and early ones leave it out, the
 # crosstalk bound of Timing.
@@ -52,41 +100,51 @@ proc extract {base} {
   }
 }
 
-# Failing checks of the loaded layout in every scene, with their reports.
-# Setup and hold count endpoints, the limits pins, each once however many
-# scenes it fails in, and antennas count nets.
+# Failing checks of the loaded layout in every scene and context, with their
+# reports. Setup and hold count endpoints, the limits pins, each once however
+# many scenes and contexts it fails in, and antennas count nets. The contexts
+# that fail setup or hold are listed under setup_contexts and hold_contexts.
 proc eco_check {stage} {
-  global modes corners reports
-  set figures [dict create setup_wns 1e9 hold_wns 1e9]
+  global modes corners reports contexts
+  set figures [dict create setup_wns 1e9 hold_wns 1e9 setup_contexts {} hold_contexts {}]
   set failing [dict create setup {} hold {} slew {} capacitance {} fanout {}]
-  foreach mode $modes {
-    set_mode $mode
-    foreach corner $corners {
-      set scene [scene_of $mode $corner]
-      set setup [sta::worst_slack -max -scene $scene]
-      set hold [sta::worst_slack -min -scene $scene]
-      puts [format "eco: %s %s %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $stage $mode $corner \
-        $setup [sta::total_negative_slack -max -scene $scene] $hold [sta::total_negative_slack -min -scene $scene]]
-      dict set figures setup_wns [expr {min([dict get $figures setup_wns], $setup)}]
-      dict set figures hold_wns [expr {min([dict get $figures hold_wns], $hold)}]
-      set report $reports/eco_${stage}_$scene.txt
-      report_check_types -scenes $scene -violators -format end -max_delay -min_delay -recovery -removal \
-        -clock_gating_setup -clock_gating_hold -max_slew -max_capacitance -max_fanout -digits 3 > $report
-      set kind ""
-      set handle [open $report]
-      foreach line [split [read $handle] \n] {
-        if {[regexp {^(max|min)_delay/} $line -> side]} {
-          set kind [expr {$side eq "max" ? "setup" : "hold"}]
-        } elseif {[regexp {^max (slew|capacitance|fanout)$} $line -> name]} {
-          set kind $name
-        } elseif {$kind ne "" && [regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
-          dict set failing $kind $name 1
+  dict for {context pairs} $contexts {
+    enter_context $context
+    set tag [expr {$context eq "free" ? "" : "_$context"}]
+    foreach mode $modes {
+      set_mode $mode
+      foreach corner $corners {
+        set scene [scene_of $mode $corner]
+        set setup [sta::worst_slack -max -scene $scene]
+        set hold [sta::worst_slack -min -scene $scene]
+        puts [format "eco: %s %s %s%s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $stage $mode $corner \
+          [expr {$context eq "free" ? "" : " $context"}] $setup [sta::total_negative_slack -max -scene $scene] \
+          $hold [sta::total_negative_slack -min -scene $scene]]
+        dict set figures setup_wns [expr {min([dict get $figures setup_wns], $setup)}]
+        dict set figures hold_wns [expr {min([dict get $figures hold_wns], $hold)}]
+        set report $reports/eco_${stage}_$scene$tag.txt
+        report_check_types -scenes $scene -violators -format end -max_delay -min_delay -recovery -removal \
+          -clock_gating_setup -clock_gating_hold -max_slew -max_capacitance -max_fanout -digits 3 > $report
+        set kind ""
+        set handle [open $report]
+        foreach line [split [read $handle] \n] {
+          if {[regexp {^(max|min)_delay/} $line -> side]} {
+            set kind [expr {$side eq "max" ? "setup" : "hold"}]
+          } elseif {[regexp {^max (slew|capacitance|fanout)$} $line -> name]} {
+            set kind $name
+          } elseif {$kind ne "" && [regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+            dict set failing $kind $name 1
+            if {$kind in {setup hold} && $context ni [dict get $figures ${kind}_contexts]} {
+              dict lappend figures ${kind}_contexts $context
+            }
+          }
         }
+        close $handle
       }
-      close $handle
     }
+    set_mode func
+    leave_context $context
   }
-  set_mode func
   dict for {kind names} $failing {
     dict set figures $kind [dict size $names]
   }
@@ -104,8 +162,15 @@ proc failures {figures} {
 
 proc summary {figures} {
   dict with figures {
-    return [format "setup wns %.3f ns on %d endpoints, hold wns %.3f ns on %d, slew %d, capacitance %d,\
+    set text [format "setup wns %.3f ns on %d endpoints, hold wns %.3f ns on %d, slew %d, capacitance %d,\
       fanout %d, antennas %d" $setup_wns $setup $hold_wns $hold $slew $capacitance $fanout $antennas]
+    foreach kind {setup hold} {
+      set names [set ${kind}_contexts]
+      if {[llength $names]} {
+        append text ", $kind missed in [join $names {, }]"
+      }
+    }
+    return $text
   }
 }
 
@@ -153,15 +218,33 @@ for {set round 1} {1} {incr round} {
   # keeps its cells. Hold follows any setup repair, which may shorten paths.
   remove_fillers
   global_route -start_incremental
+  # Setup and hold are repaired free where the check found them missed,
+  # then in each context that still misses them after that repair; hold
+  # follows setup in the same context.
   dict with before {
     if {$slew + $capacitance + $fanout > 0} {
       repair_design
     }
-    if {$setup > 0} {
-      repair_timing -setup -setup_margin $setup_margin
-    }
-    if {$setup + $hold > 0} {
+    dict for {context pairs} $contexts {
+      enter_context $context
+      if {$context eq "free"} {
+        set repair_setup [expr {$context in $setup_contexts}]
+        set repair_hold [expr {$repair_setup || $context in $hold_contexts}]
+      } else {
+        set repair_setup [context_misses max]
+        set repair_hold [expr {$repair_setup || [context_misses min]}]
+      }
+      if {!$repair_setup && !$repair_hold} {
+        leave_context $context
+        continue
+      }
+      if {$repair_setup} {
+        puts "eco: round $round repairs setup in the context $context"
+        repair_timing -setup -setup_margin $setup_margin
+      }
+      puts "eco: round $round repairs hold in the context $context"
       repair_timing -hold -hold_margin $hold_margin
+      leave_context $context
     }
   }
 

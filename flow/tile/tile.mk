@@ -74,12 +74,18 @@ tile-route: tile-cts
 	@grep -E '^(route:|worst slack|tns)' $(TILE_LOGS)/5_route.log
 
 # repair of what the extracted layout still fails, in every mode at both
-# corners; a clean layout passes through unchanged
+# corners; a clean layout passes through unchanged. At 160 MHz it also
+# judges and repairs the tile with each tile_id that the chip ties (eco.tcl).
+# At 140 MHz the tile meets the bound with each of them under sign-off's
+# parasitics by the tile's own check, and its layout stays that of release
+# 1.2 (run record Crosstalk bound 1).
+TILE_CONTEXTS_140 := 0
+TILE_CONTEXTS_160 := 1
 tile-eco: tile-route
 	@$(STAGE) tile-eco $(TILE_LOGS)/6_eco.log "$(TILE_ECO).odb $(TILE_ECO).def" \
 	  "$(TILE_ROUTE).odb $(TILE_SDC) $(TILE_SDC_SHIFT) flow/tile/eco.tcl $(TILE_COMMON) $(LIB_FAST) $(RC_TCL) $(RCX_RULES)" \
 	  env TILE_IN=$(TILE_ROUTE) TILE_OUT=$(TILE_ECO) TILE_SDC=$(TILE_SDC) TILE_SDC_SHIFT=$(TILE_SDC_SHIFT) \
-	  TILE_REPORTS=$(TILE_REPORTS) $(PNR) flow/tile/eco.tcl
+	  TILE_REPORTS=$(TILE_REPORTS) TILE_CONTEXTS=$(TILE_CONTEXTS_$(GRADE)) $(PNR) flow/tile/eco.tcl
 	@grep -E '^eco: (nothing|repaired|failed)' $(TILE_LOGS)/6_eco.log
 
 # final database, DEF, netlists, parasitics and GDS
