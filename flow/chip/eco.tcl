@@ -96,28 +96,36 @@ proc eco_check {stage base} {
       puts "eco: $stage $mode $corner [dict get $lines $scene max] (bound), [dict get $lines $scene min] (hold set)"
     }
   }
-  # Where the grade repairs on other factors, setup under the bound's own is
-  # counted for its sizing and told, and fails nothing.
+  # Where the grade repairs on other factors, setup at the slow corner and,
+  # where the grade asks, hold at the fast one under the bound's own are
+  # counted for their repair and told, and fail nothing.
   dict set figures bound_setup 0
-  if {[llength $::eco_bound_moves]} {
+  dict set figures bound_hold 0
+  if {[llength $::eco_bound_moves] || $::eco_bound_hold} {
     read_coupling $base sizing
-    set ends {}
-    foreach mode $modes {
-      set_mode $mode
-      set scene [scene_of $mode slow]
-      set report $reports/eco_${stage}_${scene}_max_sizing.txt
-      report_check_types -scenes $scene -violators -format end -max_delay -digits 3 > $report
-      set handle [open $report]
-      foreach line [split [read $handle] \n] {
-        if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
-          dict set ends $name 1
-        }
+    foreach {kind corner side check wanted} [list setup slow max -max_delay [llength $::eco_bound_moves] \
+      hold fast min -min_delay $::eco_bound_hold] {
+      if {!$wanted} {
+        continue
       }
-      close $handle
-      puts [format "eco: %s %s slow setup wns %.3f tns %.3f (under the bound, told)" $stage $mode \
-        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene]]
+      set ends {}
+      foreach mode $modes {
+        set_mode $mode
+        set scene [scene_of $mode $corner]
+        set report $reports/eco_${stage}_${scene}_${side}_sizing.txt
+        report_check_types -scenes $scene -violators -format end $check -digits 3 > $report
+        set handle [open $report]
+        foreach line [split [read $handle] \n] {
+          if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+            dict set ends $name 1
+          }
+        }
+        close $handle
+        puts [format "eco: %s %s %s %s wns %.3f tns %.3f (under the bound, told)" $stage $mode $corner $kind \
+          [sta::worst_slack -$side -scene $scene] [sta::total_negative_slack -$side -scene $scene]]
+      }
+      dict set figures bound_$kind [dict size $ends]
     }
-    dict set figures bound_setup [dict size $ends]
   }
   set_mode [lindex $modes 0]
   dict for {kind names} $failing {
@@ -143,6 +151,9 @@ proc summary {figures} {
     if {[llength $::eco_bound_moves]} {
       append text ", setup under the bound $bound_setup endpoints (told)"
     }
+    if {$::eco_bound_hold} {
+      append text ", hold under the bound $bound_hold endpoints (told)"
+    }
     return $text
   }
 }
@@ -162,7 +173,7 @@ proc count_markers {report} {
 write_def $out.def
 read_extracted $out
 set before [eco_check before $out]
-if {[failures $before] == 0 && [dict get $before bound_setup] == 0} {
+if {[failures $before] == 0 && [dict get $before bound_setup] == 0 && [dict get $before bound_hold] == 0} {
   file copy -force $eco_in.odb $out.odb
   puts "eco: nothing to repair, [summary $before], in [expr {[clock seconds] - $started}] s"
   exit 0
@@ -212,6 +223,15 @@ for {set round 1} {1} {incr round} {
       read_coupling $out sizing
       repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_last_gasp -sequence $eco_bound_moves
       lappend repaired "setup under the bound ([join $eco_bound_moves {, }])"
+    }
+    # hold under the bound's own factors, keeping the setup margin under them;
+    # the limits follow, as after the hold repair below
+    if {$eco_bound_hold && $bound_hold > 0} {
+      read_coupling $out sizing
+      repair_timing -hold -hold_margin $eco_bound_hold_margin -setup_margin $eco_setup_margin
+      read_coupling $out nominal
+      repair_design_free -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+      lappend repaired "hold under the bound"
     }
     if {$hold > 0 && ($eco_hold_set eq "bound" || ![llength $repaired])} {
       read_coupling $out $eco_hold_set
@@ -325,7 +345,11 @@ for {set round 1} {1} {incr round} {
   set result "before: [summary $first]; after $round rounds: [summary $after], $markers route markers;\
    in the last round cells added $added, removed $removed, resized $resized, moved $moved, nets rerouted $rerouted;\
    in [expr {[clock seconds] - $started}] s"
-  if {[failures $after] == 0 && $markers == 0} {
+  # Rounds go on while what is told under the bound still falls, as long as
+  # nothing else fails; it fails nothing at the last round.
+  set told [expr {[dict get $after bound_setup] + [dict get $after bound_hold]}]
+  set told_before [expr {[dict get $before bound_setup] + [dict get $before bound_hold]}]
+  if {[failures $after] == 0 && $markers == 0 && ($told == 0 || $told >= $told_before || $round == $eco_rounds)} {
     break
   }
   if {$round == $eco_rounds} {

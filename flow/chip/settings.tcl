@@ -379,6 +379,9 @@ set bound_early $coupling_early
 # moves of setup repair under the bound in a grade that repairs on nominal
 # parasitics
 set eco_bound_moves {}
+# hold repair under the bound in such a grade (1), and its margin
+set eco_bound_hold 0
+set eco_bound_hold_margin 0.05
 # At 160 MHz, six attempts at repair under the bound left the chip short of
 # setup (run record Crosstalk bound 1), so that grade repairs on nominal
 # parasitics, as release 1.1 did. Under the bound, sign-off's parasitics
@@ -388,11 +391,22 @@ set eco_bound_moves {}
 # also sizes and buffers the paths that miss setup under the bound, without
 # touching the clock tree, and hold is repaired to a margin that covers the
 # bound's shift as well as the 0.06 ns that the last detailed route takes.
+#
+# That left one SRAM data input of bank 0 0.008 ns short of hold under the
+# bound in sign-off's parasitics, at +0.093 ns nominal. The flow's own
+# extraction, which keeps the coupling of the banks' clock branches that
+# sign-off's leaves out, put the same pin at -0.298 ns, with 3.3 ns of setup
+# slack under the bound, and 547 endpoints in func short: 390 SRAM inputs
+# and 157 register inputs, all but 6 in the banks. So each round also
+# repairs hold under the bound's own factors where it misses in that
+# extraction, keeping the setup margin under them (run record Crosstalk
+# bound 1).
 if {[setting CORE_PERIOD 7.142] < 7.0} {
   set coupling_late 1.0
   set coupling_early 1.0
   set eco_bound_moves {size buffer}
   set eco_hold_margin 0.2
+  set eco_bound_hold 1
 }
 # Hold is repaired under the bound at both corners (bound), or with the
 # slow corner nominal (hold, modes.tcl). The hold set left the 160 MHz chip
