@@ -7,12 +7,16 @@ XCHECK_MODELS = $(CELLS)/verilog/sg13g2_udp.v $(CELLS)/verilog/sg13g2_stdcell.v 
 XCHECK_NETLISTS = $(TILE_FINAL).v $(CHIP_DIR)/final/sca_chip.v
 XCHECK = python3 scripts/reset_xcheck.py --simulator '$(SIM_FOUR_STATE)' --models $(XCHECK_MODELS)
 
+# idle clocks
+IDLE_CLOCKS = python3 scripts/idle_clocks.py --simulator '$(SIM_FOUR_STATE)' --models $(XCHECK_MODELS)
+
 # gating share
 GATING_LIBS = $(LIB_TYP) $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(SRAM_LIB_TYP)
 GATING_LEVELS = sca_tile=$(TILE_NETLIST) sca_chip=$(CHIP_NETLIST)
 GATING = python3 scripts/gating_share.py $(foreach l,$(GATING_LIBS),--lib $(l))
 
-.PHONY: reset-xcheck reset-xcheck-netlist reset-xcheck-bad gating-share gating-share-bad checks
+.PHONY: reset-xcheck reset-xcheck-netlist reset-xcheck-bad idle-clocks idle-clocks-bad gating-share gating-share-bad \
+  checks
 
 reset-xcheck:
 	$(XCHECK) --work $(CHECKS_DIR)/xcheck_rtl
@@ -24,6 +28,21 @@ reset-xcheck-netlist:
 # the bad case leaves sched_active without its reset
 reset-xcheck-bad:
 	$(XCHECK) --work $(CHECKS_DIR)/xcheck_bad --patch tests/cases/reset_xcheck_bad.patch --expect-fail
+
+idle-clocks:
+	$(IDLE_CLOCKS) --work $(CHECKS_DIR)/idle_clocks_rtl
+
+# $(1) mutant, $(2) a clock that the bench's failure line must name
+define IDLE_CLOCKS_BAD
+	$(IDLE_CLOCKS) --work $(CHECKS_DIR)/idle_clocks_$(1) --patch tests/mutants/$(1).patch --expect-fail
+	@grep -q '^IDLE_CLOCKS FAIL:.*$(2)' $(CHECKS_DIR)/idle_clocks_$(1)/sim.log || \
+	  { echo "idle-clocks-bad: mutant $(1) failed, but not on $(2)"; exit 1; }
+endef
+
+idle-clocks-bad:
+	$(call IDLE_CLOCKS_BAD,11,root gate run)
+	$(call IDLE_CLOCKS_BAD,107,u_bank3.g_bank)
+	@echo "idle-clocks-bad: mutants 11 and 107 fail as they must"
 
 # GATING_LEVELS takes final netlists as well, lower levels first
 gating-share:
@@ -46,4 +65,4 @@ spares-list-bad: tile-place
 	  > $(CHECKS_DIR)/spares-list-bad.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/spares-list-bad.log; exit 1; }
 	@grep '^spares-bad:' $(CHECKS_DIR)/spares-list-bad.log
 
-checks: reset-xcheck reset-xcheck-bad gating-share gating-share-bad
+checks: reset-xcheck reset-xcheck-bad idle-clocks idle-clocks-bad gating-share gating-share-bad
