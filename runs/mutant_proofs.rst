@@ -60,10 +60,10 @@ No.   Mutant                                Context of the proof                
 111   tile_ctrl.sv:98, ``~list_first_q``    clock_root, sweep_ctrl, list bank 0,    k-induction, 16 steps   ``continuation_due`` stuck at 1       11 + 13
       stuck at 1                            tile_ctrl and its copy; SRAM data                               instead: outputs differ in step 16
                                             free
-11    clock_root.sv:96, run gate open in    none                                    survives
-      idle
-107   list_bank.sv:108, bank 3              none                                    survives
-      ``read_sampled`` unreset
+11    clock_root.sv:96, run gate open in    none                                    survives, caught by
+      idle                                                                          the idle clocks check
+107   list_bank.sv:108, bank 3              none                                    survives, caught by
+      ``read_sampled`` unreset                                                      the idle clocks check
 ====  ====================================  ======================================  ======================  ====================================  ========
 
 PDR does not look for the shortest trace, so the step at which a broken
@@ -132,8 +132,10 @@ What the proofs assume
 Survivors without a proof
 -------------------------
 
-11 and 107 survive with no test and no proof. Both change the design only
-while it is idle. 11 leaves the trunk clock running outside runs, and 107
+11 and 107 survive sign-off's mutants check with no proof. The project's
+own check of the idle clocks (next section) catches both, but its
+testbench is not one of sign-off's. Both change the design only while it
+is idle. 11 leaves the trunk clock running outside runs, and 107
 lets bank 3's SRAM clock pulse once inside a reset, with ``A_MEN`` low, into
 a capture register that is reloaded before any row is read. Three attempts
 were made:
@@ -155,6 +157,149 @@ were made:
 * Sign-off replaces such mutants itself when its own equivalence
   classification finishes, and at the chip's size it did not. A proof here
   would need the whole trunk for 11 and a shared model of the SRAM for 107.
+
+Own check of the idle clocks
+----------------------------
+
+``make idle-clocks`` runs the testbench ``tests/idle_clocks_tb.sv`` on the
+chip's RTL with the four-state simulator command of the reset check, from
+unknown values and without delays. ``make idle-clocks-bad`` runs it on
+copies of ``rtl/`` under ``build/checks/idle_clocks_<N>`` with
+``tests/mutants/11.patch`` and ``tests/mutants/107.patch`` applied. Each
+mutant must fail the bench, and its failure line must name the clock that
+the mutant opens (``root gate run`` for 11, ``u_bank3.g_bank`` for 107).
+The patch of 107 gives ``list_bank`` a parameter ``SAMPLED_RESET``, 1 by
+default, and sets it to 0 for ``u_bank3`` alone. The bench counts edges
+inside the design, which sign-off's design check refuses in a sign-off
+bench, so it stays outside sign-off's benches and leaves sign-off's figures
+unchanged. With the bench in ``tests/``, ``signoff run signoff/sca_chip.toml
+--only design`` (into ``build/ci/so_design_idle``) passed 14 of 14 items,
+with ``bench/inside`` at 0 places.
+
+The bench holds both pins low from power-up, releases ``host_rst_n`` at
+250 ns and ``rst_n`` at 263 ns, and waits for the 16 credits. It then keeps
+an idle window of 200 host cycles with one register write and two register
+reads, writes row 0 of every bank with zero weights and a header of bias 0,
+and starts a run of two sweeps with ``list_rows`` at 1 on every tile. After
+``done`` is read it keeps a second idle window. A run of 100 sweeps is then
+cut by ``rst_n`` alone, 1 ns after the third read edge of
+``u_bank0.g_bank[0]``, while the capture edge of that read is still due
+(*Specification*, section SRAM timing). After 150 ns of reset and the
+credits, the status must show no run, and a third idle window follows.
+
+.. list-table:: Rules of the idle clocks check
+   :header-rows: 1
+
+   * - Clock
+     - Window
+     - Rising edges allowed
+     - Source
+   * - root gate ``run`` (``u_clock_root.clk_run``)
+     - from each release of the core reset in clock_root to the first list
+       or state access, or to the end of the bench
+     - 1
+     - *Specification*, section Resets
+   * - root gate ``run``
+     - idle windows
+     - 0
+     - *Specification*, sections Power and Clocks and modes
+   * - each of the 16 SRAM clocks (``A_CLK``)
+     - while the reset of its ``list_bank`` is low or unknown
+     - 0
+     - *Specification*, sections Clocks and modes and Resets, with
+       *Interface*, section Resets
+   * - each of the 16 SRAM clocks
+     - idle windows
+     - 0
+     - *Specification*, sections Power and Clocks and modes
+
+No document states the rule for the SRAM clocks in reset in those words.
+It follows from three statements: the per-bank gates open for a bank's
+reads and writes, ``rst_n`` is asserted asynchronously over the whole core
+domain, and ``rst_n`` stops the run. In both runs the trunk and every SRAM
+clock must toggle, so a probe that sees no clock fails the bench. A bench
+that does not reach its summary, an unparsed summary, counts or a
+simulator status that disagree with the verdict, a missing tool or file, a
+patch that does not apply and a run past 300 s all end the script with
+status 2.
+
+The runs below were made at commit 17735b5 with the new files uncommitted.
+
+.. list-table:: Results of the idle clocks check
+   :header-rows: 1
+
+   * - Design
+     - Trunk edges after the releases
+     - Trunk edges in idle
+     - SRAM edges in reset
+     - Verdict
+   * - RTL
+     - 1 and 1
+     - 0
+     - 0
+     - pass
+   * - mutant 11
+     - 352 and 352
+     - 947
+     - 0
+     - fails, on ``root gate run``
+   * - mutant 107
+     - 1 and 1
+     - 0
+     - 8, two on each SRAM of ``u_bank3``
+     - fails, on ``u_bank3.g_bank[0]`` to ``[3]``
+   * - 107's patch with ``SAMPLED_RESET`` left at 1 for ``u_bank3``
+     - 1 and 1
+     - 0
+     - 0
+     - pass
+
+Each run simulated 9,382 ns. ``make idle-clocks`` took 0.7 s of wall time and
+``make idle-clocks-bad`` 1.0 s for both mutants. The mutants'
+logs show:
+
+.. code-block:: text
+
+   IDLE_CLOCKS VIOLATION at 289.3 ns: root gate run, edge 2 after the core reset release with no access
+   IDLE_CLOCKS FAIL: root gate run (947 in idle, 352 and 352 after the releases)
+
+   IDLE_CLOCKS VIOLATION at 3.6 ns: u_bank3.g_bank[0] SRAM clock x in reset, A_MEN 0
+   IDLE_CLOCKS VIOLATION at 6709.9 ns: u_bank3.g_bank[0] SRAM clock 1 in reset, A_MEN 0
+   IDLE_CLOCKS FAIL: u_bank3.g_bank[0] (2 in reset, 0 in idle) u_bank3.g_bank[1] (2 in reset, 0 in idle) ...
+
+Mutant 107 fails twice. At the first clock edge of the power-up reset its
+``read_sampled`` is still unknown, which the four-state run shows as an
+unknown SRAM clock edge. The reset in the run then gives a real one, with
+``A_MEN`` low, which does not depend on the start values.
+
+The script failed as it must on these cases, each run by hand under
+``build/checks/idle_clocks_failcheck``: with ``PATH=/usr/bin:/bin`` (the
+simulator not found, status 2), a copy of 11's patch whose context no
+longer matches (status 2), a simulator command that exits 1 and prints
+nothing (no verdict, status 2), one that prints the verdict line without
+the summary (status 2), one that prints a passing verdict under a summary
+with three trunk edges in idle (status 2), a time limit of 0.05 s (status 2), and 107's
+patch with ``SAMPLED_RESET`` left at 1 given with ``--expect-fail`` (not
+caught, status 1). A summary line that the simulator printed with its
+format unfilled also ended as no verdict. The target failed when it was
+told to expect 11's failure on ``u_bank3.g_bank``.
+
+The check does not cover:
+
+* The netlists, the 160 MHz period, test mode and ``host_rst_n``.
+* A reset that meets a list write, a state write or a state read, or a
+  run at another phase than just after a read.
+* The gates inside the tiles, the list sequencer gates and sweep control's
+  gate.
+* A start from random two-state values. There the RTL fails at the first
+  clock edge (3.6 ns) in five of six seeds (1 to 6). A bank reset that
+  starts low gives no falling edge, so the simulator clears no register
+  behind it until a clock edge, and a ``bank_enable`` or ``read_sampled``
+  that starts high pulses that bank's SRAM clocks once. Such a start is
+  not a power-up of the chip, so the check runs in four states only.
+
+The targets are not in CI, whose list of checks is in the top makefile.
+``make checks`` runs both.
 
 Failing cases
 -------------
