@@ -78,7 +78,7 @@ help:
 
 # checks of every landing, each run on its own with a count at the end
 CI_CHECKS := model-test docs bench-tile bench-chip ci-flow eq-tile early-tile \
-  ci-chip early-chip reset-xcheck reset-xcheck-bad gating-share gating-share-bad \
+  ci-chip early-chip reset-xcheck reset-xcheck-bad idle-clocks idle-clocks-bad gating-share gating-share-bad \
   current-density-bad io-supply-bad crosstalk-small-case crosstalk-bound-bad crosstalk-glitch-bad \
   crosstalk-coupling-bad flat-context-bad spares-list-bad \
   ci-flow@160 eq-tile@160 early-tile@160 ci-chip@160 early-chip@160 $(EXTRA_CI_CHECKS)
