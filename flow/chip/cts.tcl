@@ -83,10 +83,11 @@ foreach inst [$block getInsts] {
   }
 }
 set top_nets [list [$trunk_net getName] [$free_net getName] [[output_net [$block findInst $host_clock_mux]] getName]]
+set distance [expr {$cts_buffer_distance eq "" ? {} : [list -distance_between_buffers $cts_buffer_distance]}]
 foreach nets [list $gate_nets $top_nets] {
   clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew -apply_ndr root_only -clk_nets $nets
+    -max_skew $cts_max_skew -apply_ndr root_only {*}$distance -clk_nets $nets
 }
 
 # constraints with the tree in place

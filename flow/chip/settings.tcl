@@ -304,6 +304,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 100
 set cts_max_skew 0.3
+# longest wire between two cells of a tree, none where empty
+set cts_buffer_distance {}
 set skew_limit 0.8
 set insertion_limit 5.9
 set balance_cells {sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd1_1 0.15}
@@ -407,6 +409,13 @@ if {[setting CORE_PERIOD 7.142] < 7.0} {
   set eco_bound_moves {size buffer}
   set eco_hold_margin 0.2
   set eco_bound_hold 1
+  # With the tile of commit 81fc11a the placement moved, and the first
+  # level of the gated core tree reached three buffers 1,840 to 2,030 um
+  # away, with 0.73 pF of wire and slews of 0.67 to 0.84 ns at the slow
+  # corner there (0.32 ns at most at release 1.2, whose branches ran up to
+  # 1,790 um). The banks' control registers behind them came 0.3 ns late, and
+  # the flat skew reached 0.90 ns. A tree cell now stands every 1,000 um.
+  set cts_buffer_distance 1000
 }
 # Hold is repaired under the bound at both corners (bound), or with the
 # slow corner nominal (hold, modes.tcl). The hold set left the 160 MHz chip
