@@ -265,6 +265,19 @@ constraint files, and the target is slack not below zero. The other two
 checks are reported and not judged. The check is ``make
 crosstalk-bound-tile`` and ``make crosstalk-bound-chip``.
 
+The tile is timed free and then with each value that the chip ties its
+``tile_id`` to, 0 to 3 (contexts), in every mode, and the worst of these is
+judged. The timer counts the inputs of a gate that carry one signal as
+switching together, which slows a late edge and speeds an early one. With
+``tile_id`` held, the logic that reads the tile's number reduces so that
+pairs of inputs in the state-read paths carry one signal, which a free
+``tile_id`` hides: at 160 MHz, release 1.2's tile met the bound by
++0.231 ns free and missed it by 0.185 ns with the number 1 or 2, the miss
+that only the flat run had shown. The tile's nominal flat timing takes the
+same contexts. ``make flat-context-bad`` shows on a small case that a
+context that misses fails the check, and that a context naming no port
+stops it.
+
 It is a bound and not a crosstalk analysis. It takes no timing windows and
 no slews of the neighbours, so it assumes the worst alignment of every
 neighbour on every net, which overstates most nets. It leaves out four
@@ -294,8 +307,13 @@ branches on the top metals. From commit 7f26bb7 each round of its ECO
 stage also repairs setup under the bound with sizing and buffering alone,
 leaving the clock tree as it is, and tells, without failing, what is left
 under the bound in the flow's extraction, which keeps the banks'
-clock-branch coupling. Its hold is repaired to 0.2 ns. The bound's miss
-there stands in the pending list (run record *Crosstalk bound 1*).
+clock-branch coupling. Its hold is repaired to 0.2 ns. From commit 17735b5
+each round also repairs hold under the bound where it misses in the flow's
+extraction, keeping the setup margin under the bound, and the stage goes
+on for up to six rounds while what it tells under the bound still falls.
+From commit 81fc11a the 160 MHz tile's ECO stage judges and repairs the
+tile in each ``tile_id`` context as well (run record *Crosstalk bound 1*,
+section Ninth attempt).
 
 **Glitch.** A net whose coupling is more than half of its capacitance is
 listed with its driver. A glitch on a clock, reset, scan enable or SRAM

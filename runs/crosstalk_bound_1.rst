@@ -437,3 +437,140 @@ both top layouts, so the top's repair does not reach it. Whether release
 paths of the clock's group, all on ``u_packet_engine.tx_data``. The change
 gained 0.007 ns of hold under the bound and missed it still, so it was not
 committed; main stays at the layout of 7f26bb7.
+
+Ninth attempt, tile_id contexts and hold under the bound (160 MHz)
+-------------------------------------------------------------------
+
+**The cause of the flat miss.** ``report_dcalc`` on ``_13552_``'s arc from
+``A1`` falling to ``Y`` rising, in a session of the flat check's loading
+(uncommitted probe scripts), gave the same table value, 0.2334 ns, flat
+and in the tile alone, at the same input slew (0.4981 ns) and load
+(0.0034 pF). Flat, the timer added 0.0687 ns for inputs that switch
+together, which made the arc 0.3021 ns, or 0.3172 ns with the late
+derate (log lines in ``tools/logs/crosstalk_bound_1.rst``). ``A1`` and
+``B2`` both come from ``u_state.read_index[1]``, through ``remap5100`` and
+``remap5101`` (``sg13g2_nor2_1`` and ``sg13g2_nor2_2``), whose other
+inputs read the tile's number. With that model of the timer turned off,
+the flat path gave +0.2304 ns, the tile alone's figure, and the flat run's
+setup +0.164 ns. The tile alone stayed at +0.2305 ns with the model on,
+also with the clock's latency widened early and late by up to 0.8 ns, and
+in a wrapper that held the tile as an instance read with ``-path``. With
+``set_case_analysis`` holding ``tile_id`` at 1 (``tile_id[0]`` 1,
+``tile_id[1]`` 0), as the chip ties it for ``u_tile1``, the tile alone gave
+-0.1852 ns on the same path. The miss was in tiles 1 and 2 alone for that
+reason. Under sign-off's parasitics, release 1.2's 160 MHz tile gave under
+the bound at the slow corner (func; shift and the fast corner's hold do
+not change with the context):
+
+=================  ==========  ==========
+Context            160 MHz     140 MHz
+=================  ==========  ==========
+free               +0.208 ns   +0.266 ns
+``tile_id`` 0      +0.112 ns   +0.156 ns
+``tile_id`` 1      -0.185 ns   +0.266 ns
+``tile_id`` 2      -0.185 ns   +0.224 ns
+``tile_id`` 3      +0.112 ns   +0.156 ns
+=================  ==========  ==========
+
+The effect is the timer's model of inputs that switch together, which
+sign-off's timing does not show (its nominal setup of the same layouts
+passes). It stays in the bound, which is the stricter reading, and the
+tile's checks now time each context (commit 7f4bf38): ``make
+crosstalk-bound-tile GRADE=160`` on release 1.2's tile fails with -0.185 ns
+in ``id1`` and ``id2``. ``make flat-context-bad`` fails a small case that
+meets its period free (+0.018 ns) and misses it with two inputs held
+(-0.020 ns).
+
+**Tile.** From commit 81fc11a the 160 MHz tile's ECO stage judges the
+layout free and in each context, and repairs a context where it still
+misses after the free repair (``TILE_CONTEXTS``, ``flow/tile/tile.mk``).
+The 140 MHz tile keeps the free context alone, since it meets the bound in
+every context under sign-off's parasitics (table), and its ECO output has
+the same SHA-256 as release 1.2's. In a working build of 7f26bb7's 160 MHz
+layouts with that change:
+
+.. code-block:: text
+
+   eco: to repair, setup wns -1.859 ns on 38 endpoints, hold wns -0.046 ns on 99, slew 8, ... setup missed in free, id0, id1, id2, id3, hold missed in free, id0, id1, id2, id3
+   eco: repaired, ... after 3 rounds: setup wns 0.041 ns on 0 endpoints, hold wns 0.092 ns on 0, slew 0, ... 0 route markers
+
+The tile then passed sign-off (SIGNOFF PASS, 29 checks, setup +0.485 ns,
+hold +0.136 ns), and under the bound alone gave setup +0.239 ns free,
++0.142 ns in ``id0`` and ``id3`` and +0.168 ns in ``id1`` and ``id2``, and
+hold +0.132 ns in every context.
+
+**Chip.** From commit 17735b5 each round of the 160 MHz chip's ECO stage
+also repairs hold under the bound's own factors where it misses in the
+flow's extraction (``eco_bound_hold``), keeping the setup margin under
+them, and tells what is left without failing on it, as for setup under
+the bound. The stage goes on, up to its six rounds, while the told count
+falls. The flow's extraction had put ``A_DIN[12]`` of bank 0's first SRAM,
+-0.008 ns under the bound in sign-off's parasitics, at -0.298 ns, with
+3.3 ns of setup slack under the bound; 547 endpoints missed hold there in
+func (390 SRAM inputs, 157 register inputs, all but six in the banks). The
+working build's chip ECO stage:
+
+.. code-block:: text
+
+   eco: to repair, setup wns 0.038 ns on 0 endpoints, hold wns 0.156 ns on 0, ... setup under the bound 368 endpoints (told), hold under the bound 648 endpoints (told)
+   eco: round 1 left ... setup under the bound 27 endpoints (told), hold under the bound 128 endpoints (told), 0 route markers
+   eco: round 3 left ... setup under the bound 6 endpoints (told), hold under the bound 7 endpoints (told), 0 route markers
+   eco: round 5 left ... setup under the bound 0 endpoints (told), hold under the bound 4 endpoints (told), 0 route markers
+   eco: repaired, ... after 6 rounds: setup wns 0.120 ns on 0 endpoints, hold wns 0.171 ns on 0, ... setup under the bound 0 endpoints (told), hold under the bound 1 endpoints (told), 0 route markers
+
+In the flow's extraction the last round left setup under the bound at
++0.009 ns in func and hold at +0.044 ns in func and -0.014 ns in shift and
+capture, on one endpoint. Sign-off's timing alone on that layout
+(``signoff run signoff/sca_chip_160.toml --only slack``, SIGNOFF PARTIAL)
+gave setup +0.136 ns and hold +0.182 ns, and the bound on its parasitics:
+setup +0.124 ns at ``u_bank2.g_bank[1].captured[11]``, top and flat; hold
++0.097 ns at ``u_host_rx.data_in[15]`` in shift and capture, top and flat,
+and in func +0.121 ns top and +0.134 ns flat; the host inputs +0.264 ns
+at ``host_in_credit``.
+
+**The clock tree at 160 MHz.** A record run of commit 17735b5 in a fresh
+clone with an empty build folder (``make signoff GRADE=160
+SIGNOFF_ARGS=--record``) passed the tile's and the chip's sign-off, the
+tile's and the chip's bound and ``make flat-context-bad``, and failed one
+own check of 27: ``make clock-insertion-chip`` gave a flat skew of
+0.9005 ns at the slow corner, against the limit of 0.8 ns (the top's
+registers 3.767 to 4.573 ns, the latest ``u_bank1.first_sampled``; the
+SRAMs 3.672 to 4.218 ns; the tiles 4.15 to 4.49 ns). The changed tile
+views had moved the top's placement, and the tree builder made the first
+level of the gated core tree, net ``clknet_1_0__f__01190_``, with 0.73 pF
+of wire and three branches 1,840 to 2,030 um long; the slews at the
+buffers ``clkbuf_2_1``, ``clkbuf_2_2`` and ``clkbuf_2_3`` behind it
+reached 0.67 to 0.84 ns, where release 1.2 had 0.43 pF and 0.32 ns at
+most. The banks' control registers behind those branches came about
+0.3 ns late. A clock-tree repair on the routed layout did not help, and its
+round was undone. That record run's chip result is void and its figures
+are not used.
+
+From commit 527867e, the 160 MHz chip's tree builder puts a tree cell at
+least every 1,000 um (``cts_buffer_distance`` in ``flow/chip/settings.tcl``;
+empty, and so not passed, at 140 MHz, whose chip GDS kept the SHA-256 of
+release 1.2's, ``39b4f3ea...``). A working build of main with that change,
+from an empty build folder, gave:
+
+.. code-block:: text
+
+   balance: _01190_, 1486 registers, 3.408 to 3.769 ns, mean 3.617
+   eco: repaired, before: setup wns 0.089 ns on 0 endpoints, hold wns 0.185 ns on 0, ... setup under the bound 209 endpoints (told), hold under the bound 399 endpoints (told); after 4 rounds: setup wns 0.142 ns on 0 endpoints, hold wns 0.176 ns on 0, ... setup under the bound 0 endpoints (told), hold under the bound 0 endpoints (told), 0 route markers
+
+Sign-off's timing alone on that layout (``--only slack``, SIGNOFF PARTIAL,
+both levels) gave the chip setup +0.164 ns and hold +0.181 ns, and the
+tile +0.485 ns and +0.136 ns. On its parasitics, ``make
+clock-insertion-chip`` gave 3.45 to 3.99 ns and a flat skew of 0.54 ns at
+the slow corner (earliest an SRAM of bank 1, latest
+``u_reset_bank0.stage2``), and the bound:
+
+========================  ==============================================  =====================
+Run                       Setup, slow corner                              Hold, fast corner
+========================  ==============================================  =====================
+tile, free                +0.239 ns                                       +0.132 ns
+tile, ``id0``, ``id3``    +0.142 ns                                       +0.132 ns
+tile, ``id1``, ``id2``    +0.168 ns                                       +0.132 ns
+top alone                 +0.159 ns (``u_bank0.g_bank[3].captured``)      +0.161 ns, every mode
+flat                      +0.142 ns (inside ``u_tile0``)                  +0.132 ns, every mode
+host inputs               +0.438 ns                                       not judged
+========================  ==============================================  =====================
