@@ -90,6 +90,28 @@ foreach nets [list $gate_nets $top_nets] {
     -max_skew $cts_max_skew -apply_ndr root_only {*}$distance -clk_nets $nets
 }
 
+# The tree builder's rules for its root nets keep the default spacing on
+# TopMetal1, where the glitch rule wants twice the spacing for a clock net
+# that is over half coupled. Where set, each of its rules is widened to twice
+# the default spacing on every layer where it keeps less.
+if {$cts_root_double_spacing} {
+  foreach rule [$block getNonDefaultRules] {
+    if {![string match CTS_NDR_* [$rule getName]]} {
+      continue
+    }
+    foreach layer_rule [$rule getLayerRules] {
+      set layer [$layer_rule getLayer]
+      set double [expr {2 * [$layer getSpacing]}]
+      if {[$layer_rule getSpacing] < $double} {
+        puts [format "tree rule: %s spacing on %s from %.3f to %.3f um" [$rule getName] [$layer getName] \
+          [expr {[$layer_rule getSpacing] / double([$block getDbUnitsPerMicron])}] \
+          [expr {$double / double([$block getDbUnitsPerMicron])}]]
+        $layer_rule setSpacing $double
+      }
+    }
+  }
+}
+
 # constraints with the tree in place
 set ::clock_tree_built 1
 read_sdc $sdc
