@@ -108,33 +108,31 @@ the fast one, with the constraint files' uncertainties. It is a bound and
 not an analysis, and it reads sign-off's parasitics, which hold almost no
 coupling on the chip's clock branches, so on those nets it counts the
 coupling once. Figures from the record runs of run record *Release 1.2*,
-the last column from that of main's 160 MHz chip:
+the last column from that of main's 160 MHz grade (commit 9ff76a9), whose
+tile row gives the worst ``tile_id`` context:
 
 =============================================  ====================  ====================  ====================
-Worst slack under the bound                    140 MHz               160 MHz               160 MHz, 7f26bb7
+Worst slack under the bound                    140 MHz               160 MHz               160 MHz, 9ff76a9
 =============================================  ====================  ====================  ====================
-tile, setup (func)                             +0.266 ns             +0.208 ns             +0.208 ns
-tile, hold (func and shift)                    +0.114 ns             +0.115 ns             +0.115 ns
-top with the tile views, setup (func)          +0.344 ns             -1.704 ns             +0.164 ns
-top with the tile views, hold (every mode)     +0.099 ns             -0.021 ns             -0.008 ns
-flat, setup (func)                             +0.156 ns             -2.052 ns             -0.185 ns
-flat, hold (every mode)                        +0.099 ns             -0.021 ns             -0.008 ns
-host inputs from ``host_in_clk``, setup        +0.344 ns             +0.311 ns             +0.334 ns
-flat clock skew under the bound, chip          0.728 ns              0.614 ns              0.607 ns
-clock skew under the bound, tile               0.154 ns              0.163 ns              0.163 ns
-nets over half coupled, chip and tile          746 and 374           384 and 225           421 and 225
+tile, setup (func)                             +0.266 ns             +0.208 ns             +0.142 ns
+tile, hold (func and shift)                    +0.114 ns             +0.115 ns             +0.132 ns
+top with the tile views, setup (func)          +0.344 ns             -1.704 ns             +0.194 ns
+top with the tile views, hold (every mode)     +0.099 ns             -0.021 ns             +0.171 ns
+flat, setup (func)                             +0.156 ns             -2.052 ns             +0.142 ns
+flat, hold (every mode)                        +0.099 ns             -0.021 ns             +0.132 ns
+host inputs from ``host_in_clk``, setup        +0.344 ns             +0.311 ns             +0.540 ns
+flat clock skew under the bound, chip          0.728 ns              0.614 ns              0.578 ns
+clock skew under the bound, tile               0.154 ns              0.163 ns              0.167 ns
+nets over half coupled, chip and tile          746 and 374           384 and 225           483 and 210
 of them clock, reset, scan enable, test        none without twice    none without twice    none without twice
 mode, synchronizer or SRAM control             the spacing           the spacing           the spacing
 =============================================  ====================  ====================  ====================
 
 Release 1.2's 160 MHz chip misses the bound on the state-read paths from
 the tiles to ``u_packet_engine.tx_data`` and on the hold of one SRAM data
-input (``u_bank0.g_bank[3]``, ``A_DIN[23]``). Main's 160 MHz chip
-(commit 7f26bb7, whose ECO stage sizes and buffers under the bound; its
-record run is in run record *Release 1.2*, section Main since the release)
-misses it inside tiles 1 and 2, flat, on ``u_state.state_read_data[9]``,
-and on the hold of ``A_DIN[12]`` of ``u_bank0.g_bank[0]``. Both misses are
-listed in ``signoff/pending``. The nets over half coupled are listed with their
+input (``u_bank0.g_bank[3]``, ``A_DIN[23]``). Main's 160 MHz grade meets
+it (commit 9ff76a9, README section Main since release 1.2, run record
+*Crosstalk bound 1*, section Ninth attempt). The nets over half coupled are listed with their
 drivers in ``build/checks/coupling_chip.rpt`` and ``coupling_tile.rpt``
 (``make crosstalk-bound-chip``, ``make crosstalk-bound-tile``); the other
 listed nets end on registers that sample them at the clock edge, where the

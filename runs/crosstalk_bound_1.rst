@@ -574,3 +574,53 @@ top alone                 +0.159 ns (``u_bank0.g_bank[3].captured``)      +0.161
 flat                      +0.142 ns (inside ``u_tile0``)                  +0.132 ns, every mode
 host inputs               +0.438 ns                                       not judged
 ========================  ==============================================  =====================
+
+**Record run of 45b8fa7.** ``make signoff GRADE=160
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS sca_tile_160: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS sca_chip_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+   coupling nets chip: missed clock clknet_0__01190_ 0.521 (128.472 of 246.518 fF), 1458.9 um routed over a 1443.3 um span, rule CTS_NDR_1, under 2x on TopMetal1, driven by clkbuf_0__01190_/X (sg13g2_buf_16)
+   failed: crosstalk-bound-chip
+   26 passed, 1 failed
+
+Sign-off's timing gave setup +0.164 ns and hold +0.181 ns, and the bound
+the figures of the working build above (setup +0.159 ns top and +0.142 ns
+flat, hold +0.161 ns and +0.132 ns, host inputs +0.438 ns), with the flat
+skew 0.54 ns nominal and 0.56 ns under the bound at the slow corner. The
+bound's timing passed; its glitch rule failed on one net. The gated core
+tree's new root net, 1,459 um long, came out 52.1 % coupled, and runs on
+the tree builder's own rule for root nets, which keeps the default spacing
+(1.64 um) on TopMetal1. The record run's figures were not committed.
+
+From commit 9ff76a9 the 160 MHz chip's tree stage widens the tree
+builder's root rules to twice the default spacing on every layer where
+they keep less, which is TopMetal1 alone (``cts_root_double_spacing`` in
+``flow/chip/settings.tcl``). The 140 MHz chip keeps them, since every
+clock net of its record runs stays under half coupled or spaced, and its
+layouts are unchanged.
+
+**Record run of 9ff76a9.** ``make signoff GRADE=160
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder; the
+chip's GDS had the SHA-256 of the working build's (``1a254a5b...``):
+
+.. code-block:: text
+
+   SIGNOFF PASS sca_tile_160: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS sca_chip_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+   coupling nets chip: PASS, every flagged net has twice the spacing
+   27 passed, 0 failed
+
+Sign-off's timing: chip setup +0.198 ns and hold +0.185 ns, tile +0.485 ns
+and +0.136 ns. Under the bound: top setup +0.194 ns and hold +0.171 ns;
+flat setup +0.142 ns (inside the tiles, ``id0`` and ``id3``) and hold
++0.132 ns; tile setup +0.239 ns free, +0.142 ns in ``id0`` and ``id3``,
++0.168 ns in ``id1`` and ``id2``, hold +0.132 ns; host inputs +0.540 ns.
+Nominal flat timing: setup +0.195 ns, hold +0.136 ns. Flat clock insertion
+3.51 to 4.08 ns, skew 0.58 ns at the slow corner, 0.58 ns under the bound.
+Nets over half coupled: 483 at the chip, 210 in the tile, none of the
+flagged classes without twice the spacing. This closes the 160 MHz bound
+on main; its row left ``signoff/pending``. No release run and no
+metal-only change were made of this layout.

@@ -411,3 +411,30 @@ area without filler cells.
      - 0, 0
      - 0 markers, deck clean
      - 337,602
+   * - Crosstalk bound 1, chip at 6.25 ns, tile_id contexts and hold under the bound (attempt 9)
+     - 17735b5, fresh clone
+     - chip, SIGNOFF PASS; own checks 26 of 27 (clock insertion: flat skew 0.90 ns against 0.8 ns); void
+     - 0.136 (sign-off's timing alone on the working build, whose layout was the same)
+     - 0.000
+     - 0.182 (the same)
+     - 0, 0
+     - 0 markers, deck clean
+     - not kept (the machine was replaced)
+   * - Crosstalk bound 1, chip at 6.25 ns, a tree cell every 1,000 um (attempt 9)
+     - 45b8fa7, fresh clone
+     - chip, SIGNOFF PASS; own checks 26 of 27 (glitch: the core tree's root net 52.1 % coupled on single spacing on TopMetal1); figures not committed
+     - 0.164
+     - 0.000
+     - 0.181
+     - 0, 0
+     - 0 markers, deck clean
+     - 333,890
+   * - Crosstalk bound 1, chip at 6.25 ns, the tree's root rules at twice the spacing (attempt 9)
+     - 9ff76a9, fresh clone
+     - chip, SIGNOFF PASS; own checks 27 of 27, the bound met
+     - 0.198
+     - 0.000
+     - 0.185
+     - 0, 0
+     - 0 markers, deck clean
+     - 334,790

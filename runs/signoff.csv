@@ -18,19 +18,19 @@ sca_chip,wire_length_um,2.90442e+06
 sca_chip_160,bench_power_from_ns,249792
 sca_chip_160,bench_power_to_ns,276212
 sca_chip_160,bench_sweep_cycles,264
-sca_chip_160,cell_area_um2,334574
+sca_chip_160,cell_area_um2,334793
 sca_chip_160,core_area_um2,6.77456e+06
 sca_chip_160,die_area_um2,1.09296e+07
-sca_chip_160,excepted_endpoints,3586
+sca_chip_160,excepted_endpoints,3580
 sca_chip_160,exceptions,20
-sca_chip_160,hold_slack_ns,0.092354
+sca_chip_160,hold_slack_ns,0.185107
 sca_chip_160,max_delays_ns,26.25
 sca_chip_160,period_ns,6.25
-sca_chip_160,power_mw,234.313
-sca_chip_160,setup_slack_ns,0.166365
+sca_chip_160,power_mw,234.705
+sca_chip_160,setup_slack_ns,0.197782
 sca_chip_160,synth_cells,8855
-sca_chip_160,timed_endpoints,27432
-sca_chip_160,wire_length_um,3.83906e+06
+sca_chip_160,timed_endpoints,27429
+sca_chip_160,wire_length_um,2.77106e+06
 sca_chip_metal,bench_power_from_ns,250262
 sca_chip_metal,bench_power_to_ns,280452
 sca_chip_metal,bench_sweep_cycles,264
@@ -81,18 +81,18 @@ sca_tile,wire_length_um,1.23102e+06
 sca_tile_160,bench_power_from_ns,249792
 sca_tile_160,bench_power_to_ns,276212
 sca_tile_160,bench_sweep_cycles,264
-sca_tile_160,cell_area_um2,272557
+sca_tile_160,cell_area_um2,274878
 sca_tile_160,core_area_um2,474647
 sca_tile_160,die_area_um2,486985
 sca_tile_160,excepted_endpoints,0
 sca_tile_160,exceptions,2
-sca_tile_160,hold_slack_ns,0.135364
+sca_tile_160,hold_slack_ns,0.135877
 sca_tile_160,period_ns,6.25
-sca_tile_160,power_mw,15.721
-sca_tile_160,setup_slack_ns,0.511544
+sca_tile_160,power_mw,15.9094
+sca_tile_160,setup_slack_ns,0.484978
 sca_tile_160,synth_cells,14619
 sca_tile_160,timed_endpoints,9410
-sca_tile_160,wire_length_um,1.2551e+06
+sca_tile_160,wire_length_um,1.26416e+06
 sca_tile_metal,bench_power_from_ns,250262
 sca_tile_metal,bench_power_to_ns,280452
 sca_tile_metal,bench_sweep_cycles,264
