@@ -73,6 +73,10 @@ set_false_path -hold -from [get_clocks host_in_clk] -to [get_clocks clk]
 # rst_n and host_rst_n are asserted at any time and released through the
 # reset synchronizers, so their paths are bounded like crossings instead of
 # being timed to a clock. The pins stay low for at least 100 ns, and 20 ns
-# lets every flop see the assertion well within that.
+# lets every flop see the assertion well within that. The same bound caps the
+# spread of the release over the seven reset_sync copies: at 6.25 ns, with
+# either clock latency under 5.9 ns, a copy's first stage takes the release
+# at most six edges after the one in clock_root, and the trunk runs eight
+# edges past that synchronizer's release (Specification, Resets).
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n host_rst_n}]
 set_false_path -hold -from [get_ports {rst_n host_rst_n}]

@@ -88,7 +88,7 @@ reason = "the FIFO pointers are Gray-coded and each crosses in a sync_2ff of its
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_root.u_link_sync.stage2"]
+from = ["u_clock_root.link_open"]
 reason = "the core's clear-done flag crosses to host_in_clk through a sync_2ff that resets to 0 (Specification, Resets)"
 
 [[crossing]]

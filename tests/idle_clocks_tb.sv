@@ -8,7 +8,8 @@ module idle_clocks_tb;
   localparam int IDLE_HOST_CYCLES = 200;
   localparam int WAIT_LIMIT = 5000;
   localparam int REPORT_LIMIT = 10;
-  localparam int RELEASE_EDGES = 1;
+  // the trunk runs eight edges past the core reset release (Specification, Resets)
+  localparam int RELEASE_EDGES = 8;
   localparam real WATCHDOG_NS = 200000.0;
 
   logic        clk;

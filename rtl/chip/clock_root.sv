@@ -15,11 +15,16 @@ module clock_root (
   output logic host_link_open
 );
 
-  logic       host_reset_in_n;
-  logic       link_release;
-  logic [1:0] run_tail;
-  logic       reset_tail_n;
-  logic       run_enable;
+  // edges that the trunk runs past the release in u_core_reset (Specification, Resets)
+  localparam int RESET_TAIL = 8;
+
+  logic                  host_reset_in_n;
+  logic                  link_release;
+  logic                  link_synced;
+  logic [1:0]            run_tail;
+  logic [RESET_TAIL-1:0] reset_tail;
+  logic                  reset_tail_n;
+  logic                  run_enable;
 
   // host clock, replaced by clk for scan shift
   clock_mux u_host_clock_mux (
@@ -61,8 +66,19 @@ module clock_root (
     .clk(clk),
     .rst_n(rst_core_n),
     .async_in(link_release),
-    .sync_out(link_open)
+    .sync_out(link_synced)
   );
+
+  // After a core reset the link opens only once the trunk's reset tail has
+  // ended, by which time every reset_sync copy has released, so no unit acts
+  // on another that is still in reset.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      link_open <= 1'b0;
+    end else begin
+      link_open <= link_synced && reset_tail_n;
+    end
+  end
 
   // link reset, host side
   sync_2ff u_host_link_sync (
@@ -83,15 +99,18 @@ module clock_root (
 
   // The trunk also runs through a core reset, so that every flop behind it
   // takes its reset value in a simulation that starts from zeros or random
-  // values. It runs one edge past the release here, since the synchronizers
-  // beside the banks and the tiles may release one edge later.
+  // values. It runs RESET_TAIL edges past the release here, so that each
+  // reset_sync copy on the trunk gets the edges it needs for its own release
+  // for any arrival of rst_n that the constraints admit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_tail_n <= 1'b0;
+      reset_tail <= '0;
     end else begin
-      reset_tail_n <= rst_core_n;
+      reset_tail <= {reset_tail[RESET_TAIL-2:0], rst_core_n};
     end
   end
+
+  assign reset_tail_n = reset_tail[RESET_TAIL-1];
 
   assign run_enable = run_active || (run_tail != '0) || trunk_request || !reset_tail_n;
 

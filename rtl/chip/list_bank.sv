@@ -78,22 +78,27 @@ module list_bank #(
   // row sequencer and SRAM input registers
   assign advance = read_pending && list_enable && (row_address != row_limit);
 
+  // The SRAM address has no reset: an assertion of rst_n clears only the
+  // enables, so that the address stays put through the macro's hold window
+  // and only the row that a write meets is at risk. Every access loads it at
+  // the edge that raises the bank's enable.
+  always_ff @(posedge clk_control) begin
+    if (list_start) begin
+      row_address <= '0;
+    end else if (advance) begin
+      row_address <= row_address + 8'd1;
+    end else if (write_pending) begin
+      row_address <= pending_row;
+    end
+  end
+
   always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
-      row_address <= '0;
       read_pending <= 1'b0;
       first_pending <= 1'b0;
       bank_enable <= '0;
       bank_write <= '0;
     end else begin
-      if (list_start) begin
-        row_address <= '0;
-      end else if (advance) begin
-        row_address <= row_address + 8'd1;
-      end else if (write_pending) begin
-        row_address <= pending_row;
-      end
-
       read_pending <= list_start || advance;
       first_pending <= list_start;
 

@@ -355,7 +355,9 @@ module packet_engine #(
 
   // state writes, one spin a cycle through the broadcast network
   // a word in progress is finished even through a link reset, so a cut
-  // state write keeps every word it took
+  // state write leaves whole words written from its first; the word waiting
+  // in host_rx's output register is dropped by the link reset, although its
+  // credit came back when the FIFO read filled that register
   assign spin_busy = (spin_remaining != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -404,7 +404,9 @@ module sca_chip #(
     .list_data(list_data[3])
   );
 
-  sca_tile u_tile0 (
+  sca_tile #(
+    .LANES(LANES)
+  ) u_tile0 (
     .clk(clk_run),
     .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),
@@ -430,7 +432,9 @@ module sca_chip #(
     .state_read_data(state_read_data[0])
   );
 
-  sca_tile u_tile1 (
+  sca_tile #(
+    .LANES(LANES)
+  ) u_tile1 (
     .clk(clk_run),
     .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),
@@ -456,7 +460,9 @@ module sca_chip #(
     .state_read_data(state_read_data[1])
   );
 
-  sca_tile u_tile2 (
+  sca_tile #(
+    .LANES(LANES)
+  ) u_tile2 (
     .clk(clk_run),
     .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),
@@ -482,7 +488,9 @@ module sca_chip #(
     .state_read_data(state_read_data[2])
   );
 
-  sca_tile u_tile3 (
+  sca_tile #(
+    .LANES(LANES)
+  ) u_tile3 (
     .clk(clk_run),
     .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),
