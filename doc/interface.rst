@@ -142,7 +142,8 @@ A stop packet ends the run at the end of a sweep. The decision to go on is made
 once per sweep, at the cycle that issues the next sweep's first read, two
 cycles before the swap that ends the current sweep. A stop accepted before that
 cycle ends the run with that swap; a stop accepted at or after it ends the run
-one sweep later. A stop outside a run does nothing.
+one sweep later. A stop outside a run does nothing. A stop accepted after a
+run's last decision does nothing, and does not reach the next run.
 
 Every spin's new state is in the *next* buffer of every tile at most 13 cycles
 after its last row was read (10 in this design), and no row of sweep ``k + 1``
@@ -270,13 +271,15 @@ host discards its own credit counts whenever it asserts either pin.
    * - ``rst_n``
      - stopped
      - reset values
-     - lists kept but for the row of a list write that the reset meets, which
-       is undefined; both spin buffers cleared to 0
+     - lists kept but for a row whose SRAM write the reset meets, which is
+       undefined; both spin buffers cleared to 0
      - link reset
    * - ``host_rst_n``
      - goes on
      - kept
-     - kept; a state write that the reset cuts keeps the words taken before it
+     - kept; a state write that the reset cuts leaves whole words written
+       from its first, and of the words whose credits came back, the last may
+       be lost
      - link reset
 
 A packet cut by a link reset is dropped, and so is a response not yet sent.
@@ -317,7 +320,8 @@ A packet is a header word followed by its payload words. The opcode is
    * - 0x3
      - list write
      - ``tile = header[4:3]``, ``bank = header[2:0]``
-     - row in word 1 ``[7:0]``, then entries 0 to 3 of the bank word
+     - row in word 1 ``[7:0]`` (bits 15:8 ignored), then entries 0 to 3 of
+       the bank word
      - none
    * - 0x4
      - state write
@@ -361,7 +365,7 @@ During a run:
    * - list write, state write
      - consumed, no effect, ``rejected`` set
    * - start
-     - no effect, ``rejected`` set
+     - no effect, ``rejected`` set, ``start_error`` unchanged
    * - stop
      - ends the run as in `Runs`_
    * - state read
@@ -486,7 +490,8 @@ Addresses not listed read 0 and ignore writes.
      - read
      - fixed value
 
-A start clears ``done`` and ``sweeps_done``. ``run_cycles`` counts from the
+A start clears ``done`` and ``sweeps_done``. A write that clears ``done`` at
+the edge where a run ends leaves ``done`` at 1. ``run_cycles`` counts from the
 start until the run ends, and keeps its value until the next start.
 ``temperature_now`` and ``penalty_now`` take the start values at a start.
 

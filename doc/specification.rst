@@ -157,7 +157,7 @@ take R + L + 1 cycles, which exceeds 269 at L = 13 (*Design review*, R1).
 sweep_ctrl decides once a sweep, at edge S - 2, whether the run goes on. At
 that edge it launches the swap and, only when the run goes on, the first read
 of the next sweep. A stop that arrives after this edge is held and ends the
-run at the following decision, so no row of a later sweep can enter the
+run at the following decision of the same run, so no row of a later sweep can enter the
 pipeline after the last swap and leave *next* mixed from two sweeps. The
 outcome seen by the host is given in *Interface*, section Runs.
 
@@ -242,18 +242,23 @@ The core domain spans the die, so its reset is released by seven copies of
 ``rst_n`` from its pin: one in clock_root for the band end, one for the core
 side of host_tx at the east end of the band, one beside each list bank, and
 one at the cluster centre for the tiles and bcast_net. The copies beside the
-banks and the tiles run on the trunk clock, which therefore stays on for one
-edge after the release in clock_root. Two copies may release one edge apart,
-because the first stage of each can resolve either way. No unit acts on
-another in the first edges after a reset, since the link opens only after
-the two-flop crossing of its flag, and nothing else starts without it.
+banks and the tiles run on the trunk clock, which therefore stays on for
+eight edges after the release in clock_root. The release reaches every copy
+within 20 ns of the pin (*Timing*, section Exceptions), and either clock
+latency is under 5.9 ns, so at 6.25 ns a copy's first stage takes the release
+at most six edges after the first stage in clock_root, one of them for a
+first stage that resolves late. The copy then releases at the next edge,
+which the tail covers with two edges to spare. The link opens only at the
+edge after the tail ends, and nothing starts without it, so every unit has
+left reset before another acts on it.
 
 ``host_rst_n`` asserts the link reset of the host domain asynchronously
 (host_rx, host_tx, the host sides of both FIFOs and both credit counts), and is
 released through ``reset_sync`` on ``host_in_clk``. The output flop of that
 synchronizer captures the assertion and holds it until release. A ``sync_2ff``
 carries it to ``clk``, where it clears the packet engine (framing, staged
-writes, pending responses) and the core sides of both FIFOs synchronously.
+writes, pending responses, the word waiting ahead of the packet engine) and
+the core sides of both FIFOs synchronously.
 Every list, register and state write takes effect at one edge, so a clear
 applied at an edge falls between writes and no write is torn. The run, the
 registers, the lists and the states are not touched. When the request ends,
@@ -264,7 +269,10 @@ gives the core side at least 14 edges of ``clk`` to take the request.
 
 ``rst_n`` stays asynchronous. The guarantee against a torn write is therefore
 made for ``host_rst_n``, and a list row whose SRAM write cycle meets the
-assertion of ``rst_n`` can be left undefined. Every other row is kept.
+assertion of ``rst_n`` can be left undefined. Every other row is kept, since
+the assertion clears only the SRAM enables. The SRAM address and data
+registers have no reset, so they hold through the macro's hold window, and
+every access loads the address at the edge that raises the enable.
 
 With ``test_mode`` at 1, ``reset_sync`` passes its pin straight to the reset
 tree, so a 0 shifted through a synchronizer flop cannot clear the chains

@@ -99,8 +99,9 @@ corner.
      - in
      - 3.0
      - 0.1
-     - the core reset synchronizer next to the clock root and the same
-       2 mm; the tile keeps 3.93 ns for its reset tree and recovery
+     - the tiles' reset synchronizer in trunk_end at the cluster centre,
+       within about 0.6 mm of every tile's ``rst_n`` pin; the tile keeps
+       7.142 - 0.21 - 3.0 = 3.93 ns for its reset tree and recovery
    * - ``scan_in``
      - in
      - 5.0
@@ -165,7 +166,10 @@ Exceptions
      - every chip mode
      - The reset pins are asserted at any time and released through the
        synchronizers. They are held low for at least 100 ns, and 20 ns lets
-       every flop see the assertion well within that.
+       every flop see the assertion well within that. The bound also caps the
+       spread of the release over the seven copies of ``reset_sync``, which
+       the trunk's eight edges after the release in clock_root cover
+       (*Specification*, section Resets).
    * - ``set_false_path -setup`` to ``scan_out``
      - chip func
      - The chain outputs are read only by the tester, in the test modes at
