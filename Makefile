@@ -70,6 +70,7 @@ include scripts/checks.mk
 include scripts/sim_checks.mk
 include scripts/handoff.mk
 include scripts/mutant_proofs.mk
+include scripts/fault_tests.mk
 
 .PHONY: help ci clean model-test docs bench-tile bench-chip early-chip signoff signoff-tile signoff-chip
 help:
@@ -80,7 +81,7 @@ help:
 CI_CHECKS := model-test docs bench-tile bench-chip ci-flow eq-tile early-tile \
   ci-chip early-chip reset-xcheck reset-xcheck-bad idle-clocks idle-clocks-bad gating-share gating-share-bad \
   current-density-bad io-supply-bad crosstalk-small-case crosstalk-bound-bad crosstalk-glitch-bad \
-  crosstalk-coupling-bad flat-context-bad spares-list-bad \
+  crosstalk-coupling-bad flat-context-bad spares-list-bad lanes lanes-bad reset-spread reset-spread-bad \
   ci-flow@160 eq-tile@160 early-tile@160 ci-chip@160 early-chip@160 $(EXTRA_CI_CHECKS)
 
 ci:
