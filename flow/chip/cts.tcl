@@ -72,6 +72,70 @@ foreach name $trunk_buffers {
 }
 set_dont_touch [get_cells $trunk_buffers]
 puts "clock trunk: [llength $trunk_buffers] repeaters to [$trunk_net getName]"
+
+# The five clock gates of each list bank and the bank's reset synchronizer
+# stand in the bank's pin channels, about 1.3 mm from the trunk's end. The
+# tree builder's buffers for them could stand only in the margin lanes, and
+# one of its nets spanned the die and came out 0.8 ns slower on the global
+# routes than its estimate. The banks get branches of their own instead,
+# under the trunk's rule: one buffer at the trunk's end for each side of the
+# tiles, one where the central corridor meets the banks' inner channels, and
+# one beside each bank's control gate. The tile channel between them stays
+# free of cells.
+proc loads_of {net pattern} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp $pattern [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# a repeater in front of some loads of one net, which it returns
+proc repeat_loads {loads point} {
+  insert_buffer -buffer_cell $::trunk_buffer -load_pins [get_pins [lmap iterm $loads { iterm_name $iterm }]] \
+    -location $point -buffer_name clock_branch -net_name clock_branch
+  set repeater [driver_of [[lindex $loads 0] getNet]]
+  join_region $repeater
+  assign_ndr -ndr $::trunk_rule -net [[output_net $repeater] getName]
+  lappend ::branch_repeaters [$repeater getName]
+  return $repeater
+}
+
+set spine_x [expr {$core_llx + $centre_x}]
+set branch_repeaters {}
+foreach {side banks} {south {0 1} north {2 3}} {
+  set ends {}
+  set split_y 0.0
+  foreach bank $banks {
+    set loads [loads_of $trunk_net "^u_(bank|reset_bank)$bank\\."]
+    set control [location_um [$block findInst u_bank$bank.u_gate_control.u_cell]]
+    lappend ends [[repeat_loads $loads $control] findITerm A]
+    set split_y [expr {$split_y + [lindex $control 1] / [llength $banks]}]
+    puts "clock branch: bank $bank, [llength $loads] loads"
+  }
+  set split [repeat_loads $ends [list $spine_x $split_y]]
+  set head [repeat_loads [list [$split findITerm A]] [list $trunk_end_x $trunk_y]]
+  puts [format "clock branch: %s side split at %.1f %.1f um" $side $spine_x $split_y]
+}
+set_dont_touch [get_cells $branch_repeaters]
+
+# The broadcast network's registers and the tiles' reset synchronizer stand
+# at the trunk's end and get a tree of their own, and the tiles' clock pins
+# a buffer of their own there. Both are delayed below to the banks'
+# registers, the tiles by their own trees' insertion as their views give it.
+set cluster_loads [loads_of $trunk_net {^u_(bcast_net|reset_cluster)\.}]
+insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [lmap iterm $cluster_loads { iterm_name $iterm }]] \
+  -location [list $trunk_end_x $trunk_y] -buffer_name clock_cluster -net_name clock_cluster
+set cluster_net [[lindex $cluster_loads 0] getNet]
+set cluster_root [driver_of $cluster_net]
+join_region $cluster_root
+set tile_loads [loads_of $trunk_net {^u_tile\d$}]
+insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [lmap iterm $tile_loads { iterm_name $iterm }]] \
+  -location [list $trunk_end_x $trunk_y] -buffer_name clock_tiles -net_name clock_tiles
+set tiles_root [driver_of [[lindex $tile_loads 0] getNet]]
+join_region $tiles_root
 detailed_placement
 
 # Trees behind the gates come first, so that the trees above them see the
@@ -82,7 +146,7 @@ foreach inst [$block getInsts] {
     lappend gate_nets [[output_net $inst] getName]
   }
 }
-set top_nets [list [$trunk_net getName] [$free_net getName] [[output_net [$block findInst $host_clock_mux]] getName]]
+set top_nets [list [$cluster_net getName] [$free_net getName] [[output_net [$block findInst $host_clock_mux]] getName]]
 set distance [expr {$cts_buffer_distance eq "" ? {} : [list -distance_between_buffers $cts_buffer_distance]}]
 foreach nets [list $gate_nets $top_nets] {
   clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -124,6 +188,40 @@ set gated [register_arrival $trunk_net]
 lassign [delay_branch [$free_root getName]/A [list register_arrival $free_net] $gated \
   [list [expr {$gate_x + 20.0}] [expr {$core_lly + 4.0}]] $balance_cells] count free
 puts [format "balance: gated %.3f ns, ungated %.3f ns after %d cells" $gated $free $count]
+
+# Each bank's reset synchronizer takes the mean arrival of the bank's own
+# registers behind its gates, and the cluster's registers that of all of
+# them, so that neither stands early against the registers it faces.
+foreach bank {0 1 2 3} {
+  set branch_net [[[$block findInst u_bank$bank.u_gate_control.u_cell] findITerm CLK] getNet]
+  set target [register_arrival $branch_net]
+  set sync_loads [loads_of $branch_net "^u_reset_bank$bank\\."]
+  set sync_pins [get_pins [lmap iterm $sync_loads { iterm_name $iterm }]]
+  insert_buffer -buffer_cell [lindex $tile_balance_cells 0] -load_pins $sync_pins \
+    -location [location_um [[lindex $sync_loads 0] getInst]] -buffer_name clock_sync -net_name clock_sync
+  set sync_root [driver_of [[lindex $sync_loads 0] getNet]]
+  join_region $sync_root
+  lassign [delay_branch [$sync_root getName]/A [list register_arrival [output_net $sync_root]] $target \
+    [location_um $sync_root] $balance_cells] count sync
+  puts [format "balance: bank %d registers %.3f ns, reset synchronizer %.3f ns after %d cells" $bank $target $sync \
+    [expr {$count + 1}]]
+}
+lassign [delay_branch [$cluster_root getName]/A [list register_arrival $cluster_net] $gated \
+  [location_um $cluster_root] $balance_cells] count cluster
+puts [format "balance: gated %.3f ns, cluster %.3f ns after %d cells" $gated $cluster $count]
+
+proc tiles_arrival {} {
+  set sum 0.0
+  foreach iterm $::tile_loads {
+    set sum [expr {$sum + [tile_arrival [[$iterm getInst] getName]]}]
+  }
+  return [expr {$sum / [llength $::tile_loads]}]
+}
+# The tiles stay 0.2 ns early here, since the route stage takes them the rest
+# of the way with finer cells and cannot bring them earlier.
+lassign [delay_branch [$tiles_root getName]/A tiles_arrival [expr {$gated - 0.2}] [location_um $tiles_root] \
+  $balance_cells] count tiles
+puts [format "balance: gated %.3f ns, tiles %.3f ns after %d cells" $gated $tiles $count]
 detailed_placement
 estimate_parasitics -placement
 report_clock_balance $trunk_net $free_net
