@@ -71,6 +71,7 @@ include scripts/sim_checks.mk
 include scripts/handoff.mk
 include scripts/mutant_proofs.mk
 include scripts/fault_tests.mk
+include scripts/sram_inputs.mk
 
 .PHONY: help ci clean model-test docs bench-tile bench-chip early-chip signoff signoff-tile signoff-chip
 help:
@@ -82,6 +83,7 @@ CI_CHECKS := model-test docs bench-tile bench-chip ci-flow eq-tile early-tile \
   ci-chip early-chip reset-xcheck reset-xcheck-bad idle-clocks idle-clocks-bad gating-share gating-share-bad \
   current-density-bad io-supply-bad crosstalk-small-case crosstalk-bound-bad crosstalk-glitch-bad \
   crosstalk-coupling-bad flat-context-bad spares-list-bad lanes lanes-bad reset-spread reset-spread-bad \
+  sram-inputs sram-inputs-bad \
   ci-flow@160 eq-tile@160 early-tile@160 ci-chip@160 early-chip@160 $(EXTRA_CI_CHECKS)
 
 ci:
@@ -113,7 +115,7 @@ SIGNOFF_CHECKS := signoff-tile signoff-chip check-floorplan flat-timing-chip clo
   current-density-tile current-density-chip crosstalk-bound-tile crosstalk-bound-chip scan-shift power-ratio \
   io-supply gating-share reset-xcheck-netlist flat-timing-bad clock-insertion-bad current-density-bad \
   crosstalk-bound-bad crosstalk-glitch-bad crosstalk-coupling-bad flat-context-bad io-supply-bad scan-shift-bad power-ratio-bad \
-  reset-xcheck-bad gating-share-bad spares-list-bad
+  reset-xcheck-bad gating-share-bad spares-list-bad sram-inputs sram-inputs-bad
 
 # SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
