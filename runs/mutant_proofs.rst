@@ -321,3 +321,26 @@ The target is not in CI. The packet engine's guarantees that 111 assumes
 and the test-mode case of 30 and 110 are not proved. Sign-off's figures
 stand as in its last runs: at both levels 29 of 30 mutants of the full draw
 and 17 of 20 of the control draw are caught.
+
+Proofs after the RTL repairs
+----------------------------
+
+The RTL repairs of commit a00fa13 (run record *RTL repairs 1*) added
+expressions to clock_root, and sign-off's draw for the chip now numbers the
+survivor with the root gate left open outside runs as 12 instead of 11; its
+patch is ``tests/mutants/12.patch``. The chip's survivors are 12, 93, 96 and
+107, and the tile's draw is unchanged. The helper fact ``core_reset_order``
+of ``rows_pair.sv`` spoke of the one-flop reset tail and failed induction in
+the proof of 111 against the eight-flop tail. It now reads "no tail flop is
+set unless the core reset's second stage is", which is inductive for the
+shift register. A run of ``mutant_proofs.py --only 111 93 30 110`` at
+commit 33387e7, with 3 threads, after a whole run of the same commit in
+which 96 and 95 passed and 111 gave no answer:
+
+.. code-block:: text
+
+    111  passed     34 s +  28 s  proof pass (k-induction, 16 steps); broken variant fail (miter.outputs fails in step 18)
+     93  passed     55 s + 216 s  proof pass (k-induction, 12 steps); broken variant fail (miter.outputs fails in step 28)
+     30  passed     17 s +  15 s  proof pass (k-induction, 10 steps); broken variant fail (miter.outputs fails in step 8)
+    110  passed     10 s +  14 s  proof pass (k-induction, 10 steps); broken variant fail (miter.outputs fails in step 6)
+   mutant-proofs: 4 of 4 passed

@@ -40,9 +40,9 @@ define IDLE_CLOCKS_BAD
 endef
 
 idle-clocks-bad:
-	$(call IDLE_CLOCKS_BAD,11,root gate run)
+	$(call IDLE_CLOCKS_BAD,12,root gate run)
 	$(call IDLE_CLOCKS_BAD,107,u_bank3.g_bank)
-	@echo "idle-clocks-bad: mutants 11 and 107 fail as they must"
+	@echo "idle-clocks-bad: mutants 12 and 107 fail as they must"
 
 # GATING_LEVELS takes final netlists as well, lower levels first
 gating-share:

@@ -172,7 +172,7 @@ module miter (
   assign row_limit = {1'b0, u_bank0.row_limit};
 
   helper rows_in_range (!started || max_rows <= 9'd256);
-  helper core_reset_order (!started || ((!u_clock_root.reset_tail_n || u_clock_root.u_core_reset.stage2) &&
+  helper core_reset_order (!started || ((u_clock_root.reset_tail == '0 || u_clock_root.u_core_reset.stage2) &&
     (!u_clock_root.u_core_reset.stage2 || u_clock_root.u_core_reset.stage1)));
   helper resets_alike (!started || (
     u_reset_bank0.stage1 == u_clock_root.u_core_reset.stage1 &&
