@@ -116,14 +116,13 @@ eco-demo-metal-chip: chip-finish tile-finish
 	@test -f $(TILE_SIGNOFF)/report.json || \
 	  { echo "eco-demo-metal-chip: no sign-off of the tile in $(TILE_SIGNOFF), make signoff-tile first"; exit 1; }
 	$(call ECO_METAL_SOURCES,$(ECO_METAL_CHIP),$(ECO_METAL_CHIP_PATCH),designs/sca_chip$(GRADE_SUFFIX).json)
-	@python3 scripts/lef_box.py $(TILE_LEF) sca_tile $(ECO_METAL_CHIP)/synth/sca_tile_box.v LANES=list_data/16
+	@python3 scripts/lef_box.py $(TILE_LEF) sca_tile $(ECO_METAL_CHIP)/synth/sca_tile_box.v
 	@$(SYNTH) -top sca_chip -rtl "$(ECO_METAL_CHIP_RTL) $(ECO_METAL_CHIP)/synth/sca_tile_box.v" -blackbox sca_tile \
 	  -lib "$(LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIB_SLOW)" -lef "$(TECH_LEF) $(CELL_LEF)" -rc $(RC_TCL) \
 	  -sdc $(CHIP_SDC) -sdc_dir $(SDC_HELPERS) -dont_use "$(SYNTH_DONT_USE)" \
 	  -out $(ECO_METAL_CHIP)/synth/sca_chip.v -stages $(ECO_METAL_CHIP)/synth/stages \
 	  -reports $(ECO_METAL_CHIP)/reports/synth > $(ECO_METAL_CHIP)/logs/synth.log 2>&1 || \
 	  { tail -n 20 $(ECO_METAL_CHIP)/logs/synth.log; exit 1; }
-	@python3 scripts/box_parameters.py $(ECO_METAL_CHIP)/synth/sca_chip.v $(ECO_METAL_CHIP)/synth/sca_tile_box.v
 	@sed -n 's/^cells /eco-demo-metal-chip: synthesis cells /p' $(ECO_METAL_CHIP)/reports/synth/results.txt
 	@$(CHIP_ENV) ECO_IN=$(CHIP_FINAL) ECO_OUT=$(ECO_METAL_CHIP_FINAL) ECO_REPORTS=$(ECO_METAL_CHIP)/reports \
 	  $(PNR) $(ECO_METAL_CHIP_SCRIPT) > $(ECO_METAL_CHIP)/logs/metal.log 2>&1 || true

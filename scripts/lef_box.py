@@ -3,14 +3,10 @@ import re
 import sys
 
 
-# lef_box.py LEF MACRO OUT [NAME=PORT/BITS ...]: a Verilog module with the
-# macro's signal pins as its ports and no body. Each NAME=PORT/BITS declares a
-# parameter whose value is the width of PORT over BITS, so that the box takes
-# the parameter that its RTL instances pass, at the value the layout was
-# built for.
+# lef_box.py LEF MACRO OUT: a Verilog module with the macro's signal pins as
+# its ports and no body
 def main():
     lef, macro, out = sys.argv[1:4]
-    derived = sys.argv[4:]
     text = open(lef).read()
     body = re.search(r"^MACRO %s\s*$(.*?)^END %s\s*$" % (re.escape(macro), re.escape(macro)), text, re.S | re.M)
     if not body:
@@ -35,23 +31,8 @@ def main():
         width = "[%d:%d] " % (max(bits), min(bits)) if bits else ""
         lines.append("  %s wire %s%s" % ({"input": "input ", "output": "output", "inout": "inout "}[direction], width, base))
 
-    parameters = []
-    for item in derived:
-        found = re.fullmatch(r"(\w+)=(\w+)/(\d+)", item)
-        if not found:
-            sys.exit("lef_box: cannot read the parameter %s" % item)
-        name, port, step = found.group(1), found.group(2), int(found.group(3))
-        if port not in ports or not ports[port][1]:
-            sys.exit("lef_box: %s has no bus %s for the parameter %s" % (macro, port, name))
-        bits = ports[port][1]
-        width = max(bits) - min(bits) + 1
-        if width % step:
-            sys.exit("lef_box: %s is %d bits wide, no multiple of %d" % (port, width, step))
-        parameters.append("  parameter int %s = %d" % (name, width // step))
-
-    header = "module %s #(\n%s\n) (\n" % (macro, ",\n".join(parameters)) if parameters else "module %s (\n" % macro
     with open(out, "w") as handle:
-        handle.write("%s%s\n);\nendmodule\n" % (header, ",\n".join(lines)))
+        handle.write("module %s (\n%s\n);\nendmodule\n" % (macro, ",\n".join(lines)))
 
 
 if __name__ == "__main__":

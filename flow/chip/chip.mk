@@ -25,20 +25,17 @@ chip-route chip-eco chip-finish: private THREADS = 8
 
 # The tile is a black box here: its LEF places it and its Liberty, once the
 # tile flow writes one, times the paths into it. Synthesis reads a box made
-# from the LEF's pins in place of the tile's RTL. The box declares LANES at
-# the tile layout's value, from the width of list_data, and the netlist's
-# tile instances then lose that value again, since the layout tools refuse
-# parameters. Any other value fails there.
+# from the LEF's pins in place of the tile's RTL, since a box declared by the
+# RTL is written with the RTL's parameters, which the layout tools refuse.
 synth-chip: tile-abstract
 	@mkdir -p $(dir $(CHIP_TILE_BOX))
-	@python3 scripts/lef_box.py $(TILE_LEF) sca_tile $(CHIP_TILE_BOX) LANES=list_data/16
+	@python3 scripts/lef_box.py $(TILE_LEF) sca_tile $(CHIP_TILE_BOX)
 	@$(STAGE) synth-chip $(CHIP_LOGS)/synth.log "$(CHIP_NETLIST)" \
 	  "$(CHIP_SYNTH_RTL) $(CHIP_SDC) tools/synth.tcl" \
 	  $(SYNTH) -top sca_chip -rtl "$(CHIP_SYNTH_RTL)" -blackbox sca_tile \
 	  -lib "$(LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIB_SLOW)" -lef "$(TECH_LEF) $(CELL_LEF)" -rc $(RC_TCL) \
 	  -sdc $(CHIP_SDC) -sdc_dir $(SDC_HELPERS) -dont_use "$(SYNTH_DONT_USE)" \
 	  -out $(CHIP_NETLIST) -stages $(CHIP_STAGES) -reports $(CHIP_REPORTS)/synth
-	@python3 scripts/box_parameters.py $(CHIP_NETLIST) $(CHIP_TILE_BOX)
 	@sed -n 's/^cells /synth-chip: cells /p; s/^area /synth-chip: area /p; s/^worst slack /synth-chip: worst slack /p' \
 	  $(CHIP_REPORTS)/synth/results.txt
 
