@@ -1,6 +1,7 @@
 {
   "top": "sca_tile",
   "files": [
+    "rtl/common/sca_config.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/reset_sync.sv",

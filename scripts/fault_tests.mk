@@ -4,12 +4,13 @@ FAULT_TESTS = python3 scripts/fault_tests.py --simulator '$(SIM_FOUR_STATE)' --m
 
 .PHONY: lanes lanes-bad reset-spread reset-spread-bad
 
-# sca_chip at LANES = 20, entries in bank 4
+# sca_chip at LANES = 20 in sca_config, entries in bank 4
 lanes:
-	$(FAULT_TESTS) --bench lanes --work $(FAULTS_DIR)/lanes
+	$(FAULT_TESTS) --bench lanes --work $(FAULTS_DIR)/lanes --patch tests/cases/lanes_20.patch
 
-# bank 1 must still pass on the bad case, so that the failure is the tiles'
-# lost bank 4 and not a broken bench
+# The bad case gives the tile a LANES of its own at 16. Bank 1 must still
+# pass on it, so that the failure is the tiles' lost bank 4 and not a broken
+# bench.
 lanes-bad:
 	$(FAULT_TESTS) --bench lanes --work $(FAULTS_DIR)/lanes_bad --patch tests/cases/lanes_bad.patch --expect-fail
 	@grep -q '^LANES FAIL:.*case a spin 0 reads 0, not 1' $(FAULTS_DIR)/lanes_bad/sim.log && \

@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "mutants"
 TIMEOUT_S = 2400
 
-TILE = ["common/clock_gate.sv", "common/clock_mux.sv", "common/reset_sync.sv", "common/sync_2ff.sv",
+TILE = ["common/sca_config.sv", "common/clock_gate.sv", "common/clock_mux.sv", "common/reset_sync.sv", "common/sync_2ff.sv",
         "chip/bcast_net.sv", "tile/field_accum.sv", "tile/gather_xbar.sv", "tile/noise_unit.sv",
         "tile/row_sum.sv", "tile/spin_decide.sv", "tile/tile_ctrl.sv", "tile/tile_state.sv", "tile/sca_tile.sv"]
 

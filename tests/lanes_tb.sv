@@ -26,9 +26,8 @@ module lanes_tb;
   wire         host_out_valid;
   wire         host_out_credit;
 
-  sca_chip #(
-    .LANES(LANES)
-  ) dut (
+  // the chip's lanes come from sca_config, which the check sets to 20
+  sca_chip dut (
     .clk(clk),
     .rst_n(rst_n),
     .host_rst_n(host_rst_n),

@@ -1,6 +1,6 @@
-module sca_chip #(
-  parameter int LANES = 16
-) (
+module sca_chip
+  import sca_config::LANES;
+(
   input  wire         clk,
   input  wire         rst_n,
   input  wire         host_rst_n,
@@ -404,9 +404,7 @@ module sca_chip #(
     .list_data(list_data[3])
   );
 
-  sca_tile #(
-    .LANES(LANES)
-  ) u_tile0 (
+  sca_tile u_tile0 (
     .clk(clk_run),
     .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),
@@ -432,9 +430,7 @@ module sca_chip #(
     .state_read_data(state_read_data[0])
   );
 
-  sca_tile #(
-    .LANES(LANES)
-  ) u_tile1 (
+  sca_tile u_tile1 (
     .clk(clk_run),
     .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),
@@ -460,9 +456,7 @@ module sca_chip #(
     .state_read_data(state_read_data[1])
   );
 
-  sca_tile #(
-    .LANES(LANES)
-  ) u_tile2 (
+  sca_tile u_tile2 (
     .clk(clk_run),
     .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),
@@ -488,9 +482,7 @@ module sca_chip #(
     .state_read_data(state_read_data[2])
   );
 
-  sca_tile #(
-    .LANES(LANES)
-  ) u_tile3 (
+  sca_tile u_tile3 (
     .clk(clk_run),
     .rst_n(rst_cluster_n),
     .scan_en(core_scan_en),

@@ -1,6 +1,6 @@
-module sca_tile #(
-  parameter int LANES = 16
-) (
+module sca_tile
+  import sca_config::LANES;
+(
   input  logic                clk,
   // verilator lint_off SYNCASYNCNET
   // the checks below use rst_n only to switch themselves off
