@@ -256,10 +256,12 @@ and east on TopMetal2 along that channel for about 1250 um to the cluster
 centre. Both
 legs are routed with a non-default rule of twice the width and twice the
 spacing, and are repeated about every 400 um. From the trunk's end the tree
-fans out to the four tiles' clock pins at the centre corners and to the pin
-channels, where the per-bank gates and the list sequencer gate of each bank
-stand beside the registers that drive their enables. Below the gates the
-tree reaches each bank's SRAM and capture registers. The ungated branch
+fans out to the four tiles' clock pins at the centre corners, to the
+broadcast network's registers there, and along two branches under the
+trunk's rule to the pin channels, where the per-bank gates and the list
+sequencer gate of each bank stand beside the registers that drive their
+enables. Below the gates the tree reaches each bank's SRAM and capture
+registers. The ungated branch
 before ``run`` serves the packet engine, the registers and the core sides of
 the host FIFOs in the band ends.
 
@@ -278,25 +280,38 @@ tile tree, clock pin to flops, inside the tile               1.8
 
 A tile's flops then arrive at 4.4 ns and the SRAMs at 4.2 ns, within the
 5.9 ns limit, and the tree is balanced to a skew of at most 0.8 ns with the
-SRAM clock pins no later than their capture registers. The tree itself is built
-at the clock tree step, which takes the trunk's buffers as placed and builds
-the branches below them.
+SRAM clock pins no later than their capture registers. The clock tree step
+places the trunk and the banks' branches as the data flow lays them out, and
+the tree builder builds only the trees behind the gates and around the
+cluster's registers.
 
 The root gate stands in the first row of the west band end beside the pad,
 and the eight trunk repeaters (sg13g2_buf_16) stand every 400 um from beside
 the gate to the cluster centre. Every clock net is routed on TopMetal1 and
 TopMetal2, so the trunk's north leg takes TopMetal1 and its east leg
-TopMetal2. The trees behind the clock gates are built first, so that the
-trees above them count the time behind each gate as a sink's insertion
-delay, and the tiles' clock pins count the tile's own tree as their views
-give it. The ungated branch leaves the pad through a buffer of its own and
-has no trunk, so delay cells at its root bring it to the arrival of the
-gated registers. On the global routes the branches to the banks come out
-slower than their estimates while the tiles' pins beside the trunk's end do
-not, so each tile's pin gets buffers until its registers arrive with the
-top's. The test multiplexer takes ``clk`` from the pad's net through delay
-cells, which bring the host domain in the test modes to the core's
-arrival.
+TopMetal2.
+
+Each side of the tiles has a branch of three levels of sg13g2_buf_16: one
+at the trunk's end, one where the central corridor meets the two banks'
+inner channels, about 690 um south or north of it, and one beside each
+bank's control gate, which drives the bank's five clock gates and its
+reset synchronizer. No branch cell stands in the channels between the tiles,
+which the list wires fill. The pin channels are fences that hold only their
+own cells, so a tree builder's buffers for the gates could stand only in the
+margin lanes, far from the gates.
+
+The trees behind the clock gates are built first, so that the levels above
+them see the time behind each gate. The ungated branch leaves the pad
+through a buffer of its own and has no trunk, so delay cells at its root
+bring it to the arrival of the gated registers. Delay cells likewise bring
+each bank's reset synchronizer to the mean arrival of that bank's
+registers, and the cluster's registers (bcast_net and the tiles' reset
+synchronizer) to that of all the gated registers. The tiles' clock pins
+share one buffer at the trunk's end, whose delay cells leave the tiles'
+registers 0.2 ns early by the views' insertion. On the global routes each
+tile's pin then gets buffers until its registers arrive with the top's. The
+test multiplexer takes ``clk`` from the pad's net through delay cells, which
+bring the host domain in the test modes to the core's arrival.
 
 After routing, ``clk`` reaches the registers and SRAM clock pins between
 3.54 and 3.92 ns at the slow corner and between 1.38 and 1.61 ns at the

@@ -67,8 +67,12 @@ wrapper, with A_DLY and A_BM tied high and the BIST inputs held inactive. Its
 tile stand in a column outboard of it, mirrored as the tile is, so that lane
 order along the tile edge follows DOUT order along the column (*Floorplan*).
 
-LANES sets the lanes of a tile and accepts 12, 16 or 20. The value was fixed
-after the first synthesis of the tile as the one whose cell count comes nearest
+LANES sets the lanes of a tile and accepts 12, 16 or 20. It is set once, in
+the package ``sca_config``, which the chip and the tile both import, so the
+tiles always have the chip's lanes. It is no module parameter, because the
+tile's sign-off runs the chip's testbench with the tile's netlist in
+``u_tile0``, where a bench may set no parameter of the design. The value was
+fixed after the first synthesis of the tile as the one whose cell count comes nearest
 14,000, which is 16. With 12 or 20 lanes each column would hold one unpaired
 bank with a channel of its own, and the outline would be derived again.
 
@@ -399,9 +403,11 @@ cover the rest:
 RTL freeze
 ----------
 
-The RTL is frozen at commit b24ea4a, whose last change gave each reset
-synchronizer's test-mode multiplexer a cell of its own (run record *Chip
-sign-off 1*). A later change of the RTL needs a reason from a sign-off
+The RTL is frozen at commit 510b014, which mended three faults in legal
+use after the first freeze at b24ea4a: the tiles took LANES at its default, the
+list SRAM address was cleared by ``rst_n``, and the trunk's reset tail did not
+cover the release spread that the constraints admit (run record *RTL
+repairs 1*). A later change of the RTL needs a reason from a sign-off
 report, a review finding or a failing test, and is recorded in ``runs/``
 with that reason. Testbench runs that catch surviving mutants may still be
 added. The 160 MHz grade is built from the same frozen RTL, since no report

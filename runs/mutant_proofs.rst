@@ -334,8 +334,9 @@ of ``rows_pair.sv`` spoke of the one-flop reset tail and failed induction in
 the proof of 111 against the eight-flop tail. It now reads "no tail flop is
 set unless the core reset's second stage is", which is inductive for the
 shift register. A run of ``mutant_proofs.py --only 111 93 30 110`` at
-commit 33387e7, with 3 threads, after a whole run of the same commit in
-which 96 and 95 passed and 111 gave no answer:
+commit 33387e7 with that helper change uncommitted (it went into f00fd6e),
+with 3 threads, after a whole run at commit a854714, in which 96 and
+95 passed and 111 gave no answer:
 
 .. code-block:: text
 
