@@ -111,7 +111,7 @@ early-chip: chip-place
 
 # every level from a clean checkout to GDS, then the sign-off command at each
 # level and the project's own checks; each runs even when another fails
-SIGNOFF_CHECKS := signoff-tile signoff-chip check-floorplan flat-timing-chip clock-insertion-chip \
+SIGNOFF_CHECKS := signoff-tile signoff-chip check-floorplan flat-timing-chip clock-insertion-chip release-spread \
   current-density-tile current-density-chip crosstalk-bound-tile crosstalk-bound-chip scan-shift power-ratio \
   io-supply gating-share reset-xcheck-netlist flat-timing-bad clock-insertion-bad current-density-bad \
   crosstalk-bound-bad crosstalk-glitch-bad crosstalk-coupling-bad flat-context-bad io-supply-bad scan-shift-bad power-ratio-bad \

@@ -126,6 +126,16 @@ clock-insertion-chip-%:
 	@$(call flat_chip,$*,$(filter $(CLOCK_MODE)=%,$(CHIP_MODES)),$(TIMING_CHECKS_DIR)/clock_chip) \
 	  $(PNR) scripts/clock_insertion.tcl 2>&1 | tee $(TIMING_CHECKS_DIR)/$@.log
 
+# release of rst_n at the seven reset_sync copies, a report of the layout
+.PHONY: release-spread
+release-spread: $(addprefix release-spread-,$(FLAT_CORNERS))
+release-spread-%: private THREADS = 2
+
+release-spread-%:
+	@mkdir -p $(TIMING_CHECKS_DIR)
+	@$(call flat_chip,$*,$(filter func=%,$(CHIP_MODES)),$(TIMING_CHECKS_DIR)/release_spread) \
+	  $(PNR) scripts/reset_spread.tcl 2>&1 | tee $(TIMING_CHECKS_DIR)/$@.log
+
 current-density-tile:
 	@mkdir -p $(TIMING_CHECKS_DIR)
 	@$(call CURRENT_DENSITY,$(TILE_SIGNOFF),$(CURRENT_LEFS_tile),$(TIMING_CHECKS_DIR)/current_tile.rpt) \
