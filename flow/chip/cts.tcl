@@ -182,6 +182,26 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Each gate of a bank has a tree of its own depth, which the branches do
+# not see, so delay cells in front of the earlier gates bring every gate's
+# registers to the mean arrival of the latest gate's.
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_master && [regexp {^u_bank\d\.} [$inst getName]]} {
+    dict set bank_gates [$inst getName] [register_arrival [output_net $inst]]
+  }
+}
+set latest [tcl::mathfunc::max {*}[dict values $bank_gates]]
+set delayed 0
+dict for {name arrival} $bank_gates {
+  unset_dont_touch [get_cells $name]
+  lassign [delay_branch $name/CLK [list register_arrival [output_net [$block findInst $name]]] $latest \
+    [location_um [$block findInst $name]] $balance_cells] count
+  set_dont_touch [get_cells $name]
+  incr delayed $count
+}
+puts [format "balance: %d bank gates to %.3f ns after %d cells" [dict size $bank_gates] $latest $delayed]
+
 # The ungated branch has no trunk, so it is delayed at its root to the
 # arrival of the gated registers.
 set gated [register_arrival $trunk_net]
@@ -189,13 +209,17 @@ lassign [delay_branch [$free_root getName]/A [list register_arrival $free_net] $
   [list [expr {$gate_x + 20.0}] [expr {$core_lly + 4.0}]] $balance_cells] count free
 puts [format "balance: gated %.3f ns, ungated %.3f ns after %d cells" $gated $free $count]
 
-# Each bank's reset synchronizer takes the mean arrival of the bank's own
-# registers behind its gates, and the cluster's registers that of all of
-# them, so that neither stands early against the registers it faces.
+# Each bank's reset synchronizer takes the arrival of the registers behind
+# the gates, and the cluster's registers that of all gated registers, so that
+# neither stands early against the registers it faces.
 foreach bank {0 1 2 3} {
-  set branch_net [[[$block findInst u_bank$bank.u_gate_control.u_cell] findITerm CLK] getNet]
-  set target [register_arrival $branch_net]
-  set sync_loads [loads_of $branch_net "^u_reset_bank$bank\\."]
+  set target $latest
+  set sync_loads {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_reset_bank$bank\\." [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend sync_loads [$inst findITerm CLK]
+    }
+  }
   set sync_pins [get_pins [lmap iterm $sync_loads { iterm_name $iterm }]]
   insert_buffer -buffer_cell [lindex $tile_balance_cells 0] -load_pins $sync_pins \
     -location [location_um [[lindex $sync_loads 0] getInst]] -buffer_name clock_sync -net_name clock_sync

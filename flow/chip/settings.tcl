@@ -306,8 +306,10 @@ set cts_cluster_diameter 100
 set cts_max_skew 0.3
 # longest wire between two cells of a tree, none where empty
 set cts_buffer_distance {}
-# the tree builder's root rules at twice the default spacing on every layer
-set cts_root_double_spacing 0
+# The tree builder's root rules at twice the default spacing on every layer:
+# its rule keeps the default spacing on TopMetal1, and the roots of the trees
+# behind the banks' gates, about 340 um long, came out 52 % coupled on it.
+set cts_root_double_spacing 1
 set skew_limit 0.8
 set insertion_limit 5.9
 set balance_cells {sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd1_1 0.15}
@@ -411,18 +413,6 @@ if {[setting CORE_PERIOD 7.142] < 7.0} {
   set eco_bound_moves {size buffer}
   set eco_hold_margin 0.2
   set eco_bound_hold 1
-  # With the tile of commit 81fc11a the placement moved, and the first
-  # level of the gated core tree reached three buffers 1,840 to 2,030 um
-  # away, with 0.73 pF of wire and slews of 0.67 to 0.84 ns at the slow
-  # corner there (0.32 ns at most at release 1.2, whose branches ran up to
-  # 1,790 um). The banks' control registers behind them came 0.3 ns late, and
-  # the flat skew reached 0.90 ns. A tree cell now stands every 1,000 um.
-  set cts_buffer_distance 1000
-  # With that tree, the gated core tree's root net, 1,459 um on the
-  # tree builder's rule, which keeps the default spacing on TopMetal1, came
-  # out 52.1 % coupled in a record run of commit 45b8fa7, over the glitch
-  # rule's half without twice the spacing.
-  set cts_root_double_spacing 1
 }
 # Hold is repaired under the bound at both corners (bound), or with the
 # slow corner nominal (hold, modes.tcl). The hold set left the 160 MHz chip
