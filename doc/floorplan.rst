@@ -300,12 +300,14 @@ which the list wires fill. The pin channels are fences that hold only their
 own cells, so a tree builder's buffers for the gates could stand only in the
 margin lanes, far from the gates.
 
-The trees behind the clock gates are built first, so that the levels above
-them see the time behind each gate. The ungated branch leaves the pad
+The trees behind the clock gates are built first. Each gate's tree has a
+depth of its own, so delay cells in front of the earlier bank gates bring
+every gate's registers to the mean arrival of the latest gate's. The
+ungated branch leaves the pad
 through a buffer of its own and has no trunk, so delay cells at its root
 bring it to the arrival of the gated registers. Delay cells likewise bring
-each bank's reset synchronizer to the mean arrival of that bank's
-registers, and the cluster's registers (bcast_net and the tiles' reset
+each bank's reset synchronizer to the arrival of the gates' registers, and
+the cluster's registers (bcast_net and the tiles' reset
 synchronizer) to that of all the gated registers. The tiles' clock pins
 share one buffer at the trunk's end, whose delay cells leave the tiles'
 registers 0.2 ns early by the views' insertion. On the global routes each

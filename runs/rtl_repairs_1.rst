@@ -141,3 +141,43 @@ hold after the first global route               -0.360 ns        -0.075 ns
 after the route stage's repair, setup, hold     +0.531, +0.159   +0.169, +0.199
 detailed route markers                          0                0
 ==============================================  ===============  ===============
+
+Record run of the branches at 140 MHz
+-------------------------------------
+
+Each grade was built in a fresh clone of commit b477b32 from an empty build
+folder and brought to a9c2f09, where only synthesis ran again, on the
+package form of ``LANES``, and wrote byte for byte the same netlists. At
+140 MHz, ``make signoff-tile signoff-chip SIGNOFF_ARGS=--record`` and the
+own checks of ``make signoff`` ran at commit 4b18eef. Both sign-offs passed
+(tile 28 checks, setup +0.657 ns and hold +0.115 ns; chip 30 checks, setup
++0.432 ns and hold +0.139 ns), and 26 of the 28 own checks passed. Two
+failed:
+
+.. code-block:: text
+
+   clock insertion: FAIL, skew 0.9930 ns is over 0.8 ns
+   clock insertion slow earliest 3.2231 ns at u_bank2.g_bank[1].u_sram.u_macro/A_CLK
+   clock insertion slow latest 4.2413 ns at u_bank3.list_valid$_DFF_PN0_/CLK
+   coupling nets chip: missed clock clknet_0__01200_ 0.528 (32.483 of 61.491 fF), 336.2 um routed over a 335.8 um span, rule CTS_NDR_0, under 2x on TopMetal1, driven by clkbuf_0__01200_/X (sg13g2_buf_8)
+
+On the branches every gate of a bank hangs on one buffer, so each gate's
+tree kept its own depth, which the tree builder's tree above the gates had
+balanced before. And the roots of two trees behind the banks' gates sat on
+the tree builder's rule, which keeps single spacing on TopMetal1, as the
+160 MHz grade's root had before 9ff76a9. The run is void, and its figures
+are not kept in ``runs/signoff.csv``. The 160 MHz record run was stopped in
+its tile sign-off once this was seen.
+
+Commit d5a689a puts delay cells in front of each earlier bank gate until
+its registers' mean arrival meets the latest gate's, gives the banks' reset
+synchronizers that arrival, turns on ``cts_root_double_spacing`` at both
+grades and drops the 160 MHz grade's ``cts_buffer_distance``, since no tree
+above the gates is left to the tree builder.
+
+=====================================================  ===============  ===============
+Gated registers at the clock tree step                 140 MHz          160 MHz
+=====================================================  ===============  ===============
+b477b32                                                3.373-4.080 ns   3.394-4.126 ns
+d5a689a, working builds                                3.859-4.286 ns   3.622-3.954 ns
+=====================================================  ===============  ===============

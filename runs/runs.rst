@@ -438,3 +438,48 @@ area without filler cells.
      - 0, 0
      - 0 markers, deck clean
      - 334,790
+   * - RTL repairs 1, first layouts of the repaired RTL, 140 MHz
+     - ba7a1a4, fresh clone
+     - chip route stage: routing congestion too high (GRT-0232) after 2,214 hold buffers; hold -0.809 ns after the first global route
+     - 0.656 (first global route)
+     - 0.000
+     - -0.809 (first global route, slow corner)
+     - 0, failed after repair
+     - not reached
+     - not reached
+   * - RTL repairs 1, first layouts of the repaired RTL, 160 MHz
+     - ba7a1a4, fresh clone
+     - chip route stage: GRT-0232; tiles 1.05 ns after the top's registers
+     - -0.837 (first global route)
+     - -5.763
+     - -1.249 (first global route, slow corner)
+     - failed after repair
+     - not reached
+     - not reached
+   * - RTL repairs 1, layout of 4d6cbd0 rebuilt for comparison, 140 MHz
+     - 4d6cbd0, fresh clone
+     - chip route stage, passed
+     - 0.462 (first global route)
+     - 0.000
+     - -0.141 (first global route, slow corner)
+     - 1, not read
+     - 0 markers
+     - not read
+   * - RTL repairs 1, banks' branches with a repeater every 400 um, 160 MHz
+     - ba7a1a4 with an uncommitted tree change, working build
+     - chip route stage: GRT-0232 in the tile channel between tiles 0 and 1
+     - 0.175 (first global route)
+     - 0.000
+     - -0.126 (first global route)
+     - 0, failed after repair
+     - not reached
+     - not reached
+   * - RTL repairs 1, record run of the banks' branches, 140 MHz
+     - b477b32 built, a9c2f09 brought up, 4b18eef signed off; fresh clone
+     - tile and chip SIGNOFF PASS (28 and 30 checks); own checks 26 of 28 (flat skew 0.993 ns against 0.8 ns; two tree roots 52 % coupled on single spacing); void
+     - 0.432
+     - 0.000
+     - 0.139
+     - 1, 1
+     - 0 markers, deck clean
+     - 329,778
