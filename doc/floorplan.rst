@@ -315,12 +315,11 @@ tile's pin then gets buffers until its registers arrive with the top's. The
 test multiplexer takes ``clk`` from the pad's net through delay cells, which
 bring the host domain in the test modes to the core's arrival.
 
-After routing, ``clk`` reaches the registers and SRAM clock pins between
-3.54 and 3.92 ns at the slow corner and between 1.38 and 1.61 ns at the
-fast corner, tiles included by their views' mean insertion, and
-``host_in_clk`` reaches the host domain's registers between 1.48 and
-1.64 ns at the slow corner. The tile's own tree spreads its registers over
-0.26 ns at the slow corner, which leaves the flat skew near 0.43 ns.
+In the 140 MHz record run of commit d5a689a, ``clk`` reaches every flop
+and SRAM clock pin, tiles included flat, between 3.70 and 4.46 ns at the
+slow corner and between 1.56 and 1.95 ns at the fast corner, a flat skew of
+0.76 ns, with the SRAMs earliest and the ungated registers of the east
+band end latest (``make clock-insertion-chip``).
 
 Power grid
 ----------

@@ -9,6 +9,13 @@ pinout of the previous part carry over. What is seen at the pins is given in
 *Interface*, and the derivation of the outline and the pad ring in
 *Floorplan*.
 
+The figures of these notes are those of the runs that each section names,
+on release 1.2's layouts and, where a section says so, on main's 160 MHz
+layout of commit 9ff76a9. Main's layouts of the repaired RTL (commit
+510b014 and the clock structure of d5a689a) have theirs in the README's
+table of targets and run record *RTL repairs 1*; the outline, pads, pin
+order and port timing budgets are unchanged.
+
 Sections Spare cells, Crosstalk bound and Not analysed give release 1.2's
 figures (run record *Release 1.2*). The other figures in these notes come
 from release 1.1 at commit 0ecf770 (run record *Release 1.1*) and were not

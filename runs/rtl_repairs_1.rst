@@ -181,3 +181,52 @@ Gated registers at the clock tree step                 140 MHz          160 MHz
 b477b32                                                3.373-4.080 ns   3.394-4.126 ns
 d5a689a, working builds                                3.859-4.286 ns   3.622-3.954 ns
 =====================================================  ===============  ===============
+
+Record run of d5a689a
+---------------------
+
+Both grades were built in working clones whose build folders started empty
+at commit a00fa13 and were carried forward through the later commits, every
+stage running again where its inputs' content changed, to commit d5a689a.
+No fresh clone of d5a689a was built.
+
+At 140 MHz, ``make signoff-tile signoff-chip SIGNOFF_ARGS=--record`` ran at
+d5a689a: the tile passed (SIGNOFF PASS, 28 checks) and the chip
+passed too (SIGNOFF PASS, 30 checks, setup +0.336 ns, hold +0.136 ns, IR drop 1.66 %, DRC and LVS clean). The project's own checks of ``make signoff`` passed, 28 of 28;
+they read the chip sign-off's netlist and parasitics while its DRC was
+still running. Under the crosstalk bound the top has setup +0.299 ns and
+hold +0.132 ns, flat +0.156 ns and +0.114 ns, and the tile +0.156 ns in its
+worst ``tile_id`` context. The flat skew is 0.76 ns (3.70 to 4.46 ns), 0.75 ns
+under the bound, and no sensitive net of the 497 over half coupled lacks
+twice the spacing.
+
+At 160 MHz only the tile's whole sign-off ran (SIGNOFF PASS, 28 checks,
+setup +0.485 ns, hold +0.136 ns). At the chip, ``signoff run
+signoff/sca_chip_160.toml --only parasitics,slack,electrical,clocks`` with
+an out folder of its own passed (setup +0.192 ns, hold +0.146 ns), and the
+own checks that need no more than that ran on its files: 13 of 14 passed.
+``make current-density-chip`` could not run, since it takes its currents
+from sign-off's IR analysis, which was not run. Under the bound the top and
+flat have setup +0.137 ns and hold +0.132 ns, and the flat skew is 0.66 ns
+(0.73 ns under the bound). The chip's whole sign-off at 160 MHz, with its
+DRC, LVS, IR drop and gate-level checks, was not run before this work
+stopped, and the grade's rows in ``runs/signoff.csv`` are still those of
+commit 9ff76a9's chip.
+
+The release of ``rst_n`` at the seven synchronizers, against each one's
+clock (``make release-spread``):
+
+=======================================  ===============  ===============
+Spread over the seven copies             140 MHz          160 MHz
+=======================================  ===============  ===============
+slow corner, latest arrivals             1.537 ns, 0.22   0.644 ns, 0.10
+                                         periods          periods
+fast corner, earliest arrivals           0.629 ns         0.336 ns
+=======================================  ===============  ===============
+
+Against the six edges that the 20 ns bound admits, the layouts use a
+quarter of an edge at most.
+
+Not run on main's layouts: a release run, the hand-off, and the two
+metal-only changes, whose patches and scripts stay in the tree and last
+ran on release 1.2's layouts (run record *Metal-only change 1*).

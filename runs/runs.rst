@@ -483,3 +483,21 @@ area without filler cells.
      - 1, 1
      - 0 markers, deck clean
      - 329,778
+   * - RTL repairs 1, record run of d5a689a, 140 MHz
+     - d5a689a, working clone carried forward from a00fa13
+     - tile and chip SIGNOFF PASS (28 and 30 checks); own checks 28 of 28
+     - 0.336
+     - 0.000
+     - 0.136
+     - 1, 1
+     - 0 markers, deck clean
+     - 335,069
+   * - RTL repairs 1, d5a689a, 160 MHz
+     - d5a689a, working clone carried forward from a00fa13
+     - tile SIGNOFF PASS (28 checks); chip parasitics, slack, electrical and clocks only; own checks 13 of 14 (current density not run); whole chip sign-off not run
+     - 0.192
+     - 0.000
+     - 0.146
+     - 0, 0
+     - 0 markers (router)
+     - not read

@@ -1,20 +1,20 @@
 name,figure,value
-sca_chip,bench_power_from_ns,250262
-sca_chip,bench_power_to_ns,280452
+sca_chip,bench_power_from_ns,250312
+sca_chip,bench_power_to_ns,280502
 sca_chip,bench_sweep_cycles,264
-sca_chip,cell_area_um2,338554
+sca_chip,cell_area_um2,335069
 sca_chip,core_area_um2,6.77456e+06
 sca_chip,die_area_um2,1.09296e+07
-sca_chip,excepted_endpoints,3592
+sca_chip,excepted_endpoints,3510
 sca_chip,exceptions,20
-sca_chip,hold_slack_ns,0.137816
+sca_chip,hold_slack_ns,0.136498
 sca_chip,max_delays_ns,27.142
 sca_chip,period_ns,7.142
-sca_chip,power_mw,207.328
-sca_chip,setup_slack_ns,0.373194
-sca_chip,synth_cells,8815
-sca_chip,timed_endpoints,27435
-sca_chip,wire_length_um,2.90442e+06
+sca_chip,power_mw,207.691
+sca_chip,setup_slack_ns,0.335522
+sca_chip,synth_cells,8836
+sca_chip,timed_endpoints,27411
+sca_chip,wire_length_um,2.85738e+06
 sca_chip_160,bench_power_from_ns,249792
 sca_chip_160,bench_power_to_ns,276212
 sca_chip_160,bench_sweep_cycles,264
@@ -63,8 +63,8 @@ sca_chip_metal_160,setup_slack_ns,0.166366
 sca_chip_metal_160,synth_cells,8877
 sca_chip_metal_160,timed_endpoints,27432
 sca_chip_metal_160,wire_length_um,3.83975e+06
-sca_tile,bench_power_from_ns,250262
-sca_tile,bench_power_to_ns,280452
+sca_tile,bench_power_from_ns,250312
+sca_tile,bench_power_to_ns,280502
 sca_tile,bench_sweep_cycles,264
 sca_tile,cell_area_um2,268455
 sca_tile,core_area_um2,474647
@@ -78,8 +78,8 @@ sca_tile,setup_slack_ns,0.656751
 sca_tile,synth_cells,14786
 sca_tile,timed_endpoints,9410
 sca_tile,wire_length_um,1.23102e+06
-sca_tile_160,bench_power_from_ns,249792
-sca_tile_160,bench_power_to_ns,276212
+sca_tile_160,bench_power_from_ns,249832
+sca_tile_160,bench_power_to_ns,276242
 sca_tile_160,bench_sweep_cycles,264
 sca_tile_160,cell_area_um2,274878
 sca_tile_160,core_area_um2,474647
@@ -88,7 +88,7 @@ sca_tile_160,excepted_endpoints,0
 sca_tile_160,exceptions,2
 sca_tile_160,hold_slack_ns,0.135877
 sca_tile_160,period_ns,6.25
-sca_tile_160,power_mw,15.9094
+sca_tile_160,power_mw,15.9129
 sca_tile_160,setup_slack_ns,0.484978
 sca_tile_160,synth_cells,14619
 sca_tile_160,timed_endpoints,9410
