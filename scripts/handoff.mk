@@ -56,10 +56,11 @@ HANDOFF_PHYSICAL_CELLS := $(HANDOFF_BONDPAD) sg13g2_Filler* sg13g2_Corner
 # name one reference register for all three corners, where sign-off picks
 # one at each, and that moved endpoints by up to 2 ps.
 HANDOFF_SLACK_TOLERANCE := 0.005
-# The chip's model against flat timing: it may be pessimistic by the clock
-# path credit that a model can't carry, and optimistic by rounding only.
-HANDOFF_MODEL_PESSIMISM := 0.15
-HANDOFF_MODEL_OPTIMISM := 0.015
+# The chip's model against flat timing, port by port: without the credit of
+# the common clock path, which a model carries only as far as its ports, the
+# two agree within rounding either way; with it, the model may lose that
+# credit and gain nothing beyond rounding.
+HANDOFF_MODEL_TOLERANCE := 0.015
 # Ports whose paths are bounded by set_max_delay -ignore_clock_latency. A
 # model holds their clock latency inside its checks, so these are listed but
 # not compared.
@@ -254,7 +255,7 @@ handoff_model = python3 scripts/handoff/board.py --netlist $(HANDOFF_DIR)/verilo
   $(HANDOFF_TIMER) scripts/handoff/timing_check.tcl > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }; \
   if $(PNR_UNMATCHED) $(3).log; then echo "$(3): a constraint names nothing"; exit 1; fi; \
   python3 scripts/handoff/model_compare.py --name sca_chip_$(2) --flat $(HANDOFF_WORK)/timing_sca_chip_func_$(2).tsv \
-    --model $(3).tsv --pessimism $(HANDOFF_MODEL_PESSIMISM) --optimism $(HANDOFF_MODEL_OPTIMISM) \
+    --model $(3).tsv --tolerance $(HANDOFF_MODEL_TOLERANCE) \
     $(addprefix --uncompared ,$(HANDOFF_MODEL_UNCOMPARED)) > $(3).compare || { cat $(3).compare; exit 1; }
 
 $(HANDOFF_WORK)/model_sca_chip_%.ok: $(HANDOFF_DIR)/lib/sca_chip_%.lib $(HANDOFF_WORK)/timing_sca_chip_func_%.ok \
@@ -294,7 +295,7 @@ $(HANDOFF_WORK)/equiv_sca_chip.ok: $(HANDOFF_WORK)/sca_chip_functional.v $(CHIP_
 # Each read-back must fail on a bad input: a pin of the chip's abstract moved
 # off its bond pad, a line taken out of the tile's constraints, a port name
 # that matches nothing, a net taken out of the chip's parasitics, a pin taken
-# out of the chip's model, a gate changed in the tile's netlist, a layout
+# out of the chip's model, one port path of the model's timing 50 ps slower, a gate changed in the tile's netlist, a layout
 # that sign-off did not read and a spare moved in the chip's list.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_MAKEFILES ?= $(firstword $(MAKEFILE_LIST))
@@ -302,7 +303,8 @@ handoff_expect_fail = if ( $(1) ) > $(HANDOFF_BAD)/$(2).out 2>&1; then echo "han
   grep -q $(3) $(HANDOFF_BAD)/$(2).out || { echo "handoff-bad: $(2) failed otherwise:"; tail -5 $(HANDOFF_BAD)/$(2).out; exit 1; }; \
   echo "handoff-bad: $(2) failed as it must"
 
-handoff-bad: $(HANDOFF_FILES) $(HANDOFF_WORK)/sca_tile_functional.v $(HANDOFF_WORK)/timing_sca_chip_func_slow.ok
+handoff-bad: $(HANDOFF_FILES) $(HANDOFF_WORK)/sca_tile_functional.v $(HANDOFF_WORK)/timing_sca_chip_func_slow.ok \
+  $(HANDOFF_WORK)/model_sca_chip_slow.ok
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/lef $(HANDOFF_BAD)/gds
 	@awk '/^  PIN clk$$/ { moved = 1 } moved && /^ *RECT / && !done { $$2 += 100; $$4 += 100; done = 1 } { print }' \
 	  $(HANDOFF_DIR)/lef/sca_chip.lef > $(HANDOFF_BAD)/lef/sca_chip.lef
@@ -320,6 +322,11 @@ handoff-bad: $(HANDOFF_FILES) $(HANDOFF_WORK)/sca_tile_functional.v $(HANDOFF_WO
 	@awk '/^    pin\("host_in_valid"\)/ { skip = 1 } !skip { print } skip && /^    }/ { skip = 0 }' \
 	  $(HANDOFF_DIR)/lib/sca_chip_slow.lib > $(HANDOFF_BAD)/sca_chip_slow.lib
 	@$(call handoff_expect_fail,$(call handoff_model,$(HANDOFF_BAD)/sca_chip_slow.lib,slow,$(HANDOFF_BAD)/model),model,'host_in_valid')
+	@awk -F'\t' -v OFS='\t' '($$1 == "port" || $$1 == "port_plain") && $$2 == "max" && $$3 == "host_out_data[0]" \
+	  { $$4 = sprintf("%.6f", $$4 - 0.05); shifted++ } { print } END { if (shifted != 2) exit 1 }' \
+	  $(HANDOFF_WORK)/model_check_slow.tsv > $(HANDOFF_BAD)/model_slower.tsv
+	@$(call handoff_expect_fail,python3 scripts/handoff/model_compare.py --name sca_chip_slow --flat $(HANDOFF_WORK)/timing_sca_chip_func_slow.tsv \
+	  --model $(HANDOFF_BAD)/model_slower.tsv --tolerance $(HANDOFF_MODEL_TOLERANCE) $(addprefix --uncompared ,$(HANDOFF_MODEL_UNCOMPARED)),model_slower,'without the credit')
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  report["inputs"] = {key: "0" * 64 if key.endswith("final/sca_tile.def") else value for key, value in report["inputs"].items()}; \
 	  json.dump(report, open(sys.argv[2], "w"))' $(TILE_SIGNOFF)/report.json $(HANDOFF_BAD)/report.json

@@ -37,7 +37,21 @@ foreach side {max min} {
   emit worst $side [ns [sta::worst_slack_cmd $side]]
 }
 
-# ports
+# ports: the worst slack of the paths from and to each port, and the same
+# paths again with the common clock path's pessimism left in. A model holds
+# no clock tree, so it can credit that pessimism only as far as its own
+# ports; the second figures let a model be compared without the credit.
+proc port_slack {port key side} {
+  set worst ""
+  foreach end [sta::find_timing_paths $key $port -path_delay $side -group_path_count 1] {
+    set slack [$end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set port_paths {}
 foreach port [get_ports *] {
   set direction [get_property $port direction]
   if {$direction ni {input output}} {
@@ -45,18 +59,23 @@ foreach port [get_ports *] {
   }
   set key [expr {$direction eq "input" ? "-from" : "-to"}]
   foreach side {max min} {
-    set worst ""
-    foreach end [sta::find_timing_paths $key $port -path_delay $side -group_path_count 1] {
-      set slack [$end slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
+    set worst [port_slack $port $key $side]
     if {$worst ne "" && abs($worst) < 1.0} {
       emit port $side [get_full_name $port] [ns $worst]
+      lappend port_paths [list $port $key $side]
     }
   }
 }
+sta::set_crpr_enabled 0
+foreach path $port_paths {
+  lassign $path port key side
+  set worst [port_slack $port $key $side]
+  if {$worst eq ""} {
+    error "timing check: no path [get_full_name $port] $side without the common clock path's credit"
+  }
+  emit port_plain $side [get_full_name $port] [ns $worst]
+}
+sta::set_crpr_enabled 1
 
 # Drivers without parasitics. A net from a port to its pad cell and bond pad
 # has no wire, since the pad's pin and the bond pad overlap, and extraction
