@@ -52,8 +52,8 @@ power results    full-load, idle and half-load power, their ratios and the share
                  flops behind clock gates, at the typical corner
 ===============  ====================================================================
 
-``make handoff`` builds them in ``build/handoff``, 27 files with a manifest
-of their checksums and the commit, and reads them back in 24 checks: the
+``make handoff`` builds them in ``build/handoff``, 29 files with a manifest
+of their checksums and the commit, and reads them back in 26 checks: the
 LEFs against the GDS in KLayout, the netlists by the equivalence checker
 against the RTL, and the Liberty, SDC and SPEF in the timer on the final
 netlists, endpoint by endpoint against sign-off's own results. The chip's
@@ -61,7 +61,13 @@ abstract has a pin for each port on TopMetal2 at the openings of its bond
 pads. The chip's Liberty model, written by the timer's model writer, carries
 the func mode only. It has no supply pins, since the bond pads, fillers and
 corners have no Liberty, and ``host_out_clk`` appears as an arc from
-``host_in_clk`` rather than as a generated clock. The SPEF files are
+``host_in_clk`` rather than as a generated clock. It is read back on a
+board of one chip, port by port against flat timing at each corner, twice:
+without the credit of the clock path that launch and capture share, which
+a model holding no clock tree carries only as far as its ports, the two
+agree within 15 ps either way; with the credit, the model may lose it (up
+to 0.143 ns at the slow corner at 140 MHz, run record *Release 1.3*,
+section Hand-off) and gains nothing beyond 15 ps. The SPEF files are
 sign-off's own, copied from its runs once their reports name the same final
 DEF.
 
@@ -734,8 +740,8 @@ Clock              Frequency  Source                                 Modes
 Both grades share the constraints files. The func files of both levels take
 the core period from ``CORE_PERIOD`` (7.142 ns when it is unset), and ``make
 GRADE=160`` sets it to 6.25 ns and builds the grade in ``build/sca_tile_160``
-and ``build/sca_chip_160``. ``make handoff GRADE=160`` writes the grade's 27
-deliverables to ``build/handoff_160`` and reads them back in the same 24
+and ``build/sca_chip_160``. ``make handoff GRADE=160`` writes the grade's 29
+deliverables to ``build/handoff_160`` and reads them back in the same 26
 checks. Its SDC files read no environment. The chip's have the period
 written in as ``set core_period 6.25``, and the tile's are written out by
 the timer with plain numbers (``-period 6.250000`` in func).

@@ -211,7 +211,8 @@ flat have setup +0.137 ns and hold +0.132 ns, and the flat skew is 0.66 ns
 (0.73 ns under the bound). The chip's whole sign-off at 160 MHz, with its
 DRC, LVS, IR drop and gate-level checks, was not run before this work
 stopped, and the grade's rows in ``runs/signoff.csv`` are still those of
-commit 9ff76a9's chip.
+commit 9ff76a9's chip. It ran next, on the same layout (run record
+*Release 1.3*, section Record runs).
 
 The release of ``rst_n`` at the seven synchronizers, against each one's
 clock (``make release-spread``):
@@ -229,4 +230,5 @@ quarter of an edge at most.
 
 Not run on main's layouts: a release run, the hand-off, and the two
 metal-only changes, whose patches and scripts stay in the tree and last
-ran on release 1.2's layouts (run record *Metal-only change 1*).
+ran on release 1.2's layouts (run record *Metal-only change 1*). The
+hand-off and the release runs followed in run record *Release 1.3*.

@@ -501,3 +501,21 @@ area without filler cells.
      - 0, 0
      - 0 markers (router)
      - not read
+   * - Release 1.3, fresh clones of both grades
+     - 9bffe38 (build inputs of d5a689a), fresh clones, empty build folders
+     - chip GDS at each grade, byte for byte the working clones' layouts
+     - as the record runs
+     - as the record runs
+     - as the record runs
+     - not read
+     - not judged
+     - as the record runs
+   * - Release 1.3 record run, 160 MHz
+     - 9bffe38, working clone carried forward from a00fa13
+     - tile and chip SIGNOFF PASS (28 and 30 checks); own checks 28 of 28
+     - 0.192
+     - 0.000
+     - 0.146
+     - 0, 0
+     - 0 markers, deck clean
+     - 340,784

@@ -15,22 +15,22 @@ sca_chip,setup_slack_ns,0.335522
 sca_chip,synth_cells,8836
 sca_chip,timed_endpoints,27411
 sca_chip,wire_length_um,2.85738e+06
-sca_chip_160,bench_power_from_ns,249792
-sca_chip_160,bench_power_to_ns,276212
+sca_chip_160,bench_power_from_ns,249832
+sca_chip_160,bench_power_to_ns,276242
 sca_chip_160,bench_sweep_cycles,264
-sca_chip_160,cell_area_um2,334793
+sca_chip_160,cell_area_um2,340784
 sca_chip_160,core_area_um2,6.77456e+06
 sca_chip_160,die_area_um2,1.09296e+07
-sca_chip_160,excepted_endpoints,3580
+sca_chip_160,excepted_endpoints,3514
 sca_chip_160,exceptions,20
-sca_chip_160,hold_slack_ns,0.185107
+sca_chip_160,hold_slack_ns,0.146273
 sca_chip_160,max_delays_ns,26.25
 sca_chip_160,period_ns,6.25
-sca_chip_160,power_mw,234.705
-sca_chip_160,setup_slack_ns,0.197782
-sca_chip_160,synth_cells,8855
-sca_chip_160,timed_endpoints,27429
-sca_chip_160,wire_length_um,2.77106e+06
+sca_chip_160,power_mw,234.951
+sca_chip_160,setup_slack_ns,0.191653
+sca_chip_160,synth_cells,8851
+sca_chip_160,timed_endpoints,27413
+sca_chip_160,wire_length_um,2.85783e+06
 sca_chip_metal,bench_power_from_ns,250262
 sca_chip_metal,bench_power_to_ns,280452
 sca_chip_metal,bench_sweep_cycles,264

@@ -1,0 +1,108 @@
+Release 1.3
+===========
+
+Release 1.3 carries the RTL repairs of run record *RTL repairs 1* (the
+tiles' lanes from the package ``sca_config``, the list SRAM address free of
+``rst_n``, and the trunk's reset tail of eight edges) into both grades, on
+the layouts of commit d5a689a: the banks' clock on branches of their own
+and the 160 MHz crosstalk work since release 1.2. Outlines, pad ring,
+partition, power grid and the spare cells are those of release 1.2.
+
+Fresh clones
+------------
+
+Commit 9bffe38, whose build inputs are those of d5a689a (the later commits
+change documents, pictures and recorded figures only), was built at each
+grade in a fresh clone of main with ``build/`` an empty folder:
+
+.. code-block:: sh
+
+   make chip-gds tile-views GRADE=160     # 2,594 s
+   make chip-gds tile-views               # 2,106 s
+
+Each grade came out byte for byte as the layout of the working clone in
+which its record run was made (section Record runs), compared by SHA-256:
+the chip's and the tile's final DEF, netlist and GDS and the tile's timing
+views. The 140 MHz chip's GDS is ``4617e43f9896d589...``, the 160 MHz
+chip's ``2d099ee0a4809ce0...``. The record runs therefore stand for a
+build from the committed files.
+
+Record runs
+-----------
+
+At 140 MHz the record run is that of run record *RTL repairs 1*, section
+Record run of d5a689a: ``make signoff-tile signoff-chip
+SIGNOFF_ARGS=--record`` and the own checks of ``make signoff``, in a
+working clone carried forward from commit a00fa13 to d5a689a.
+
+At 160 MHz the working clone of the same record, brought to commit 9bffe38
+(every flow stage's inputs unchanged), ran ``make signoff-tile signoff-chip
+GRADE=160 SIGNOFF_ARGS=--record`` and then the own checks of ``make
+signoff`` (``scripts/run_checks.sh`` over ``SIGNOFF_CHECKS``, each at
+``@160``). The own checks started once sign-off's IR analysis had passed,
+and ran beside its DRC and LVS.
+
+.. code-block:: text
+
+   SIGNOFF PASS sca_tile_160: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS sca_chip_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+   28 passed, 0 failed      (own checks at 160 MHz)
+
+The 160 MHz chip: setup +0.192 ns at the slow corner and hold +0.146 ns at
+the fast one over func, shift and capture; static IR drop 1.90 % (22.8 mV),
+with the tile's 0.46 % 2.36 % over both levels against 3 %; DRC clean,
+density included, and LVS clean; cell area 340,784 um2; power 234.95 mW
+(sign-off's figure, which counts the scan flops' clock pins twice). The own
+checks gave the figures of the partial run of run record *RTL repairs 1*
+again (flat setup +0.192 ns, hold +0.136 ns; flat skew 0.66 ns; under the
+crosstalk bound +0.137 ns and +0.132 ns), and the chip's current density,
+which needs sign-off's IR analysis, peaks at 0.61 of the DC limit on
+TopMetal1 (Metal1 0.39).
+
+``runs/signoff.csv`` holds the figures of these record runs at both
+grades.
+
+Hand-off
+--------
+
+``make handoff`` on the 140 MHz record layout failed its read-back of the
+chip's timing model at the slow corner:
+
+.. code-block:: text
+
+   sca_chip_slow: 78 port paths compared, model minus flat from -0.1527 to 0.0014 ns, 6 left out
+     max host_out_data[0]: model 0.7612, flat 0.9139 ns
+   model compare: FAIL
+
+The comparison allowed the model a fixed 0.15 ns of pessimism, which the
+first hand-off had set just above its largest difference (0.140 ns, run
+record *Hand-off 1*), for the credit of the clock path that launch and
+capture share and that a model, holding no clock tree, cannot carry. The
+flat path of ``host_out_data[0]`` launches at ``u_host_tx`` on the host
+clock tree and is captured against ``host_out_clk``, forwarded from a leaf
+of the same tree: flat timing credits 0.183 ns of common path pessimism,
+the model 0.040 ns. Without that credit (the timer's common path
+pessimism removal switched off in both runs) the model gives 0.7211 ns and
+flat timing 0.7304 ns. The two clock paths share the host tree down to its
+second level (``clkbuf_2_2__f__01153_``), and on this layout the credit of
+that shared part passed the allowance.
+
+Commit be92f4e makes the comparison follow its own reason instead of a
+fixed figure: each port path is timed twice, with and without the common
+clock path's credit; without it model and flat must agree within 15 ps
+either way, and with it the model may gain nothing beyond 15 ps.
+``handoff-bad`` has a new bad input, the model's slow-corner timing of
+``host_out_data[0]`` made 50 ps slower, which the old allowance would have
+passed, and the new comparison fails it (``without the credit, model
+0.6711, flat 0.7304 ns``).
+
+On the 140 MHz record layout, with commit be92f4e:
+
+.. code-block:: text
+
+   model sca_chip_slow: 78 port paths compared, model minus flat from -0.1527 to 0.0014 ns,
+     without the common clock path's credit from -0.0094 to 0.0014 ns, credit lost up to 0.1433 ns, 6 left out
+   model sca_chip_typ: ... without the credit from -0.0044 to 0.0018 ns, credit lost up to 0.0929 ns
+   model sca_chip_fast: ... without the credit from -0.0006 to 0.0010 ns, credit lost up to 0.0640 ns
+   handoff: build/handoff, 29 files, read back in 26 checks
+   handoff-bad: every read-back failed on its bad input
