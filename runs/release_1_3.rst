@@ -96,7 +96,9 @@ either way, and with it the model may gain nothing beyond 15 ps.
 passed, and the new comparison fails it (``without the credit, model
 0.6711, flat 0.7304 ns``).
 
-On the 140 MHz record layout, with commit be92f4e:
+The working clones of the record runs, at commit be92f4e with clean
+trees, then ran ``make handoff`` and ``make handoff-bad`` at each grade.
+At 140 MHz:
 
 .. code-block:: text
 
@@ -106,3 +108,22 @@ On the 140 MHz record layout, with commit be92f4e:
    model sca_chip_fast: ... without the credit from -0.0006 to 0.0010 ns, credit lost up to 0.0640 ns
    handoff: build/handoff, 29 files, read back in 26 checks
    handoff-bad: every read-back failed on its bad input
+
+At 160 MHz:
+
+.. code-block:: text
+
+   timing sca_tile_func_slow: 9410 endpoints, largest slack difference 0.0001 ns,
+     worst setup 0.4849 (sign-off 0.4850), worst hold 0.4113 (sign-off 0.4113)
+   timing sca_chip_func_fast: 18216 endpoints, largest slack difference 0.0000 ns,
+     worst setup 2.5796 (sign-off 2.5796), worst hold 0.1463 (sign-off 0.1463)
+   model sca_chip_slow: 78 port paths compared, model minus flat from -0.1446 to 0.0028 ns,
+     without the common clock path's credit from -0.0111 to 0.0028 ns, credit lost up to 0.1335 ns, 6 left out
+   model sca_chip_typ: ... without the credit from -0.0039 to 0.0019 ns, credit lost up to 0.0846 ns
+   model sca_chip_fast: ... without the credit from -0.0004 to 0.0012 ns, credit lost up to 0.0567 ns
+   handoff: build/handoff_160, 29 files, read back in 26 checks
+   handoff-bad: every read-back failed on its bad input
+
+Every timing run of the hand-off files (both levels, every mode and
+corner, 30 runs) agreed with sign-off's own endpoint by endpoint within
+0.5 ps, against the check's tolerance of 5 ps.
