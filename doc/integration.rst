@@ -11,10 +11,10 @@ pinout of the previous part carry over. What is seen at the pins is given in
 
 The figures of these notes are those of the runs that each section names,
 on release 1.2's layouts and, where a section says so, on main's 160 MHz
-layout of commit 9ff76a9. Main's layouts of the repaired RTL (commit
-510b014 and the clock structure of d5a689a) have theirs in the README's
-table of targets and run record *RTL repairs 1*; the outline, pads, pin
-order and port timing budgets are unchanged.
+layout of commit 9ff76a9. Release 1.3's layouts, of the repaired RTL
+(commit 510b014 and the clock structure of d5a689a), have theirs in the
+README's table of targets and run records *RTL repairs 1* and *Release
+1.3*; the outline, pads, pin order and port timing budgets are unchanged.
 
 Sections Spare cells, Crosstalk bound and Not analysed give release 1.2's
 figures (run record *Release 1.2*). The other figures in these notes come

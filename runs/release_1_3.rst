@@ -127,3 +127,57 @@ At 160 MHz:
 Every timing run of the hand-off files (both levels, every mode and
 corner, 30 runs) agreed with sign-off's own endpoint by endpoint within
 0.5 ps, against the check's tolerance of 5 ps.
+
+Release runs
+------------
+
+Commit b29057b holds the record runs' figures and is release 1.3. The
+fresh clones of section Fresh clones were checked out at it with clean
+trees, and each grade ran the targets of ``make signoff`` with
+``SIGNOFF_ARGS=--release``: the build targets (every flow stage's inputs
+unchanged; the tile's abstract and the pictures made, the pictures byte for
+byte those in ``runs/``), the tile's and the chip's sign-off one whole run
+at a time, and the own checks over ``SIGNOFF_CHECKS``; then ``make
+handoff`` and ``make handoff-bad``. The release runs' record check
+compared every main figure with ``runs/signoff.csv`` and passed at all
+four levels. Both hand-off manifests name commit b29057b with a clean
+tree.
+
+.. code-block:: text
+
+   SIGNOFF PASS sca_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS sca_chip: 31 passed; not applicable: frozen, rebuilt, faults
+   28 passed, 0 failed      (own checks at 140 MHz)
+   handoff: build/handoff, 29 files, read back in 26 checks
+   handoff-bad: every read-back failed on its bad input
+   SIGNOFF PASS sca_tile_160: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS sca_chip_160: 31 passed; not applicable: frozen, rebuilt, faults
+   28 passed, 0 failed      (own checks at 160 MHz)
+   handoff: build/handoff_160, 29 files, read back in 26 checks
+   handoff-bad: every read-back failed on its bad input
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of
+b29057b: 34 passed, 0 failed, in 995 s.
+
+Metal-only change on the release layout
+---------------------------------------
+
+In the 140 MHz release clone, after its release runs, ``make
+eco-demo-metal-tile`` made the tile's metal-only change of run record
+*Metal-only change 1* on the release 1.3 tile, with the patch and layout
+script as committed (``tests/cases/eco_metal_tile.*``):
+
+.. code-block:: text
+
+   metal: changed, 3 spares, 10 nets routed, 0 route markers, 0 antenna nets, 0 cells changed, in 8 s
+   base layers: 7 layers equal between build/sca_tile/final/sca_tile.gds and build/eco_metal/tile/final/sca_tile.gds
+   SIGNOFF PASS sca_tile_metal: 30 passed; not applicable: macros, rebuilt, levels, faults
+
+It took the spares of group 18 (a NOR2, a NAND2 and a NOR3), and slack
+was unchanged at both corners (setup +0.706 ns slow, hold +0.112 ns
+fast, by the layout script's own timing). The run was not a record run, so
+the ``sca_tile_metal`` rows of ``runs/signoff.csv`` are still those of
+release 1.2's layout. The chip's metal-only change
+(``make eco-demo-metal-chip``), with its own GDS steps and whole chip
+sign-off, and both changes at 160 MHz were not run on the release 1.3
+layouts.

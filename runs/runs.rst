@@ -519,3 +519,12 @@ area without filler cells.
      - 0, 0
      - 0 markers, deck clean
      - 340,784
+   * - Release 1.3 release runs, both grades
+     - b29057b, in the fresh clones of 9bffe38, every stage unchanged
+     - tile and chip SIGNOFF PASS at both grades (29 and 31 checks); own checks 28 of 28 at each
+     - 0.336 (140 MHz), 0.192 (160 MHz)
+     - 0.000
+     - 0.136 (140 MHz), 0.146 (160 MHz)
+     - as the record runs
+     - 0 markers, deck clean
+     - 335,069 (140 MHz), 340,784 (160 MHz)
